@@ -77,7 +77,7 @@ module lumi_top_tb;
 
   // PINS
   logic        clk_core = 1'b0;
-  logic        rst_n;
+  logic        rst_n = 1'b1;
   logic        spi_sck = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
@@ -1842,13 +1842,21 @@ module lumi_top_tb;
     sequencer = new();
     bench_ready = 1;
 
-    // rst_n goes from unknown to low, then high for some cycles, so that the reset synchronizers fill with ones
-    // and the first reset of the run gives them a falling edge. Flops behind an idle clock gate are reset by
-    // that edge alone in a two-state simulation.
+    // rst_n falls, then is high for some cycles, so that the reset synchronizers fill with ones and the first
+    // reset of the run gives them a falling edge. Flops behind an idle clock gate are reset by that edge alone in
+    // a two-state simulation. rst_n starts high because a random start at low would give no edge here.
     #(0.1);
     rst_n = 1'b0;
     wait_until_time(5.0 * period_ns);
     rst_n = 1'b1;
+
+    // The SPI shift logic is held in reset by spi_cs_n high from time zero, so a two-state simulation leaves it in
+    // its start state until the first frame ends. One frame without SCK, once the target is armed, clears it.
+    wait_until_time(5.0 * period_ns + RESET_CS_NS);
+    spi_cs_n = 1'b0;
+    #(CS_LEAD_NS);
+    spi_cs_n = 1'b1;
+    spi_last_rise = $realtime;
     wait_until_time(15.0 * period_ns);
     fork
       begin
