@@ -63,8 +63,13 @@ module lumi_receive (
         .q     (write_run)
     );
 
-    // Test mode bypass
-    assign write_rst_n = test_mode ? adc_rst_n : write_run;
+    // TEST MODE BYPASS
+    lumi_reset_mux u_write_reset_mux (
+        .test_mode  (test_mode),
+        .pin_rst_n  (adc_rst_n),
+        .sync_rst_n (write_run),
+        .rst_n      (write_rst_n)
+    );
 
     // CAPTURE
     lumi_ddr_capture u_capture (

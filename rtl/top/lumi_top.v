@@ -239,7 +239,12 @@ module lumi_top (
         .q     (core_reset_sync)
     );
 
-    assign core_rst_n = test_mode_in ? rst_n_in : core_reset_sync;
+    lumi_reset_mux u_core_reset_mux (
+        .test_mode  (test_mode_in),
+        .pin_rst_n  (rst_n_in),
+        .sync_rst_n (core_reset_sync),
+        .rst_n      (core_rst_n)
+    );
 
     lumi_sync #(
         .RESET_VALUE (1'b0)
@@ -250,7 +255,12 @@ module lumi_top (
         .q     (adc_reset_sync)
     );
 
-    assign adc_rst_n = test_mode_in ? rst_n_in : adc_reset_sync;
+    lumi_reset_mux u_adc_reset_mux (
+        .test_mode  (test_mode_in),
+        .pin_rst_n  (rst_n_in),
+        .sync_rst_n (adc_reset_sync),
+        .rst_n      (adc_rst_n)
+    );
 
     // BUS CLOCK
     always @(posedge clk_core_in or negedge core_rst_n) begin
