@@ -101,7 +101,7 @@ placed-quad: place-quad
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-quad
 cts-quad: placed-quad
-	$(call quad_step,4_1_cts,3_place,$(LUMI_ROOT)/flow/lumi_quad/cts.tcl)
+	$(call quad_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,cts.tcl input_diodes.tcl))
 	@$(STAGE) $(QUAD_STAMPS)/4_cts $(QUAD_RESULTS)/4_cts.odb -- $(QUAD_STAMPS)/4_1_cts -- $(ORFS) do-4_cts
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long

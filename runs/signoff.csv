@@ -8,15 +8,15 @@ lumi_quad,bench_histogram_read_edges,15
 lumi_quad,bench_init_clear_cycles,1032
 lumi_quad,bench_refused_read_edges,3
 lumi_quad,bench_summary_latency_cycles,7
-lumi_quad,cell_area_um2,321225
+lumi_quad,cell_area_um2,321766
 lumi_quad,core_area_um2,1.06029e+06
 lumi_quad,die_area_um2,1.07604e+06
 lumi_quad,excepted_endpoints,0
 lumi_quad,exceptions,4
-lumi_quad,hold_slack_ns,0.061591
+lumi_quad,hold_slack_ns,0.043629
 lumi_quad,period_ns,9.98
-lumi_quad,power_mw,17.437
-lumi_quad,setup_slack_ns,0.864446
+lumi_quad,power_mw,17.4197
+lumi_quad,setup_slack_ns,0.574239
 lumi_quad,synth_cells,14999
 lumi_quad,timed_endpoints,17400
-lumi_quad,wire_length_um,1.05527e+06
+lumi_quad,wire_length_um,1.04985e+06

@@ -14,6 +14,8 @@ set hold_uncertainty 0.05
 set sram_extra [expr {$::env(QUAD_SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_extra}] $sram_clock_pins
 
+source $::env(LUMI_ROOT)/flow/lumi_quad/input_diodes.tcl
+
 # REPAIR
 repair_timing_helper
 detailed_placement
