@@ -37,20 +37,24 @@ SCAN_TOP_CHAINS = adc_data[0]:adc_data[8] adc_data[1]:adc_data[9] adc_data[2]:ad
     adc_data[7]:adc_data[15]
 SCAN_TOP_CLOCKS = clk_core adc_clk spi_sck
 
+SCAN_TOP = $(call SCAN_SHIFT,$(1),lumi_top,$(2) $(SCAN_TOP_QUAD_NETLIST),$(SCAN_TOP_LIBS),$(SCAN_TOP_CHAINS), \
+    $(SCAN_TOP_CLOCKS),$(SCAN_HOLDS) spi_cs_n=1,-chain_report lumi_quad=$(SCAN_QUAD_REPORT))
+
 .PHONY: scan-sim-top
 scan-sim-top:
-	$(call SCAN_SHIFT,$(SCAN_BUILD)/top,lumi_top,$(SCAN_TOP_NETLIST) $(SCAN_TOP_QUAD_NETLIST),$(SCAN_TOP_LIBS), \
-	    $(SCAN_TOP_CHAINS),$(SCAN_TOP_CLOCKS),$(SCAN_HOLDS) spi_cs_n=1,-chain_report lumi_quad=$(SCAN_QUAD_REPORT))
+	$(call SCAN_TOP,$(SCAN_BUILD)/top,$(SCAN_TOP_NETLIST))
 
 # BAD NETLISTS
 # Copies of the routed partition are made at test time, one with chain 0 cut open and one with the scan inputs
-# of two of its flops swapped. The check must fail on each, in the simulation and in the trace, and a run that
-# can't start (exit code 2) does not count.
+# of two of its flops swapped, and a copy of the routed top with chain 0 cut open inside its top segment. The
+# check must fail on each, in the simulation and in the trace, and a run that can't start (exit code 2) does not
+# count. The top has no flow report of whole chain lengths, so its cut chain has no expected length, and the
+# simulation must find no delay at which it repeats its input.
 SCAN_CASES = $(SCAN_BUILD)/cases
 
-# $(1) case
+# $(1) check, $(2) case
 define scan_case
-	status=0; $(call SCAN_QUAD,$(SCAN_CASES)/$(1),$(SCAN_CASES)/$(1).v) > $(SCAN_CASES)/$(1).out || status=$$?; \
+	status=0; $(call $(1),$(SCAN_CASES)/$(2),$(SCAN_CASES)/$(2).v) > $(SCAN_CASES)/$(2).out || status=$$?; \
 	    test $$status -eq 1
 endef
 
@@ -58,10 +62,20 @@ endef
 test-scan-sim-check:
 	mkdir -p $(SCAN_CASES)
 	tclsh $(CHECKS_CASES)/scan_chain_cases.tcl $(SCAN_QUAD_NETLIST) $(SCAN_CASES)
-	$(call scan_case,scan_cut)
+	$(call scan_case,SCAN_QUAD,scan_cut)
 	grep 'SCAN CHECK FAIL chain 0 .* [1-9][0-9]* unknown' $(SCAN_CASES)/scan_cut.out
 	grep 'SCAN TRACE FAIL chain 0 breaks after' $(SCAN_CASES)/scan_cut.out
-	$(call scan_case,scan_swap)
+	$(call scan_case,SCAN_QUAD,scan_swap)
 	grep 'SCAN CHECK chain 0 .* repeats its input after [0-9]* cycles' $(SCAN_CASES)/scan_swap.out
 	grep 'SCAN TRACE FAIL chain 0 has [0-9]* flops in the netlist, the flow reported' $(SCAN_CASES)/scan_swap.out
-	@echo "test-scan-sim-check: the scan shift simulation failed on both bad netlists"
+	@echo "test-scan-sim-check: the scan shift simulation failed on both bad partition netlists"
+
+# The top's case needs the routed top, which CI does not build.
+.PHONY: test-scan-sim-check-top
+test-scan-sim-check-top:
+	mkdir -p $(SCAN_CASES)
+	tclsh $(CHECKS_CASES)/scan_top_cases.tcl $(SCAN_TOP_NETLIST) $(SCAN_CASES)
+	$(call scan_case,SCAN_TOP,scan_top_cut)
+	grep 'SCAN CHECK chain 0 .* repeats its input at no delay' $(SCAN_CASES)/scan_top_cut.out
+	grep 'SCAN TRACE FAIL chain 0 breaks after' $(SCAN_CASES)/scan_top_cut.out
+	@echo "test-scan-sim-check-top: the scan shift simulation failed on the bad top netlist"

@@ -1,0 +1,67 @@
+#!/usr/bin/env tclsh
+
+if {[llength $argv] != 2} {
+    puts stderr "usage: scan_top_cases.tcl NETLIST.v FOLDER"
+    exit 2
+}
+lassign $argv netlist folder
+
+set handle [open $netlist r]
+set text [read $handle]
+close $handle
+
+# DRIVERS
+# Each net's driver among the scan flops, the plain hop flops and the buffers, inverters and delay cells of
+# repair, and where each scan flop's scan input connection stands in the text
+set drivers [dict create]
+set scan_inputs [dict create]
+set name {\\\S+|[^\s(),{}]+}
+set connection "\\.(\[A-Za-z_\]\[A-Za-z0-9_\]*)\\s*\\(\\s*($name)\\s*\\)"
+foreach range [regexp -all -indices -inline {(?w)^\s*sg13g2_[a-z0-9_]+\s+(?:\\\S+|\S+)\s*\([^;]*\);} $text] {
+    set statement [string range $text {*}$range]
+    regexp {^\s*(\S+)\s+(\\\S+|\S+)} $statement -> master instance
+    set pins [dict create]
+    foreach {match pin net} [regexp -all -inline $connection $statement] {
+        dict set pins $pin $net
+    }
+    if {[dict exists $pins SCD] && [dict exists $pins Q]} {
+        dict set drivers [dict get $pins Q] [list flop $instance [dict get $pins SCD]]
+        regexp -indices {\.SCD\s*\(\s*(?:\\\S+|[^\s()]+)\s*\)} $statement scan_range
+        dict set scan_inputs $instance [list [expr {[lindex $range 0] + [lindex $scan_range 0]}] \
+            [expr {[lindex $range 0] + [lindex $scan_range 1]}]]
+    } elseif {[regexp {^sg13g2_dfrbpq?_\d+$} $master] && [dict exists $pins Q]} {
+        dict set drivers [dict get $pins Q] [list hop $instance [dict get $pins D]]
+    } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} $master] && [dict exists $pins A]} {
+        set output [expr {[dict exists $pins X] ? [dict get $pins X] : [dict get $pins Y]}]
+        dict set drivers $output [list buffer $instance [dict get $pins A]]
+    }
+}
+
+# CHAIN 0 OF THE TOP
+# Traced back from the first partition's scan_in[0], the last bit of its scan_in bus, to the scan-in pad
+if {![regexp {lumi_quad\s+u_quad0\s*\([^;]*?\.scan_in\s*\(\s*\{([^\}]*)\}} $text -> bus]} {
+    puts stderr "scan_top_cases: no scan_in bus on u_quad0"
+    exit 2
+}
+set net [lindex [regexp -all -inline $name $bus] end]
+set segment {}
+while {[dict exists $drivers $net]} {
+    lassign [dict get $drivers $net] kind instance input
+    if {$kind eq "flop"} {
+        lappend segment $instance
+    }
+    set net $input
+}
+if {[llength $segment] < 400} {
+    puts stderr "scan_top_cases: the top segment of chain 0 has only [llength $segment] flops"
+    exit 2
+}
+
+# CASE
+# One copy opens the scan input of the 300th flop from the end of the top segment of chain 0.
+set cut [lindex $segment 299]
+lassign [dict get $scan_inputs $cut] first last
+set handle [open [file join $folder scan_top_cut.v] w]
+puts -nonewline $handle [string replace $text $first $last ".SCD()"]
+close $handle
+puts "scan_top_cut.v: scan input of $cut opened, [llength $segment] flops in the top segment of chain 0"
