@@ -56,6 +56,8 @@ export PLACE_DENSITY = 0.7
 # scan enable nets (+16% of the area), pushed cells over the pairs and left the reset as a chain of 40 buffers.
 # The resize step builds the trees for those nets instead.
 export GPL_TIMING_DRIVEN = 0
+# The top's scan segments are stitched by location after a first placement, ahead of the partitions' chains.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LUMI_ROOT)/flow/lumi_top/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_top/trees.tcl
 export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_top/place_report.tcl
 
@@ -66,22 +68,32 @@ export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_top/place_report.tcl
 # The tree's nets keep the default spacing, because with double spacing on its upper levels global routing
 # overflowed on TopMetal2 and at the partitions' inner corners.
 export CTS_CLUSTER_SIZE = 8
+# Without a diameter, leaves along the channels gathered registers spread over 400 um, whose clock pins then
+# switched in 229 ps at the typical corner against the limit of 150.
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
     -buf_list "$(CTS_BUF_LIST)" -max_skew $(CTS_MAX_SKEW) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS = $(LUMI_ROOT)/constraints/lumi_top.sdc
 export POST_CTS_TCL = $(LUMI_ROOT)/flow/lumi_top/cts.tcl
-# Hold repair keeps 0.05 ns in hand at the flops and 0.1 ns at the SRAM inputs, whose hold times are long.
+# Hold repair keeps 0.05 ns in hand at the flops, 0.1 ns at the SRAM inputs, whose hold times are long, and
+# 0.35 ns at the ADC capture flops, whose input wires from the pads read short before routing.
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export TOP_SRAM_HOLD_MARGIN = 0.1
+export TOP_CAPTURE_HOLD_MARGIN = 0.35
+# Repair aims 20% under the capacitance limits, because four bank registers driving SRAM inputs ended 12 to 16%
+# over theirs after routing.
+export CAP_MARGIN = 20
 
 # ROUTING
 # The channel corners settle only after many rounds of rerouting, so global routing gets 100 in place of 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/grt_fences.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Decap cells break the kit's M1.b beside some cells, so the rows are filled with plain fill cells alone.

@@ -13,6 +13,14 @@ set hold_uncertainty 0.05
 set sram_extra [expr {$::env(TOP_SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_extra}] $sram_clock_pins
 
+# ADC CAPTURE HOLD
+# The ADC pins reach the capture flops from the pads, while the clock comes down a tree of about 2.5 ns, and after
+# routing three capture flops missed hold by up to 0.25 ns that the estimate here had met. Their hold repair aims
+# a margin further still.
+set capture_clock_pins [get_pins -of_objects [get_cells {u_receive.u_capture.*_bits*}] -filter "name == CLK"]
+set capture_extra [expr {$::env(TOP_CAPTURE_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $capture_extra}] $capture_clock_pins
+
 # CLOCK INVERTERS
 # The falling-edge clocks come through lumi_clock_inv, which the tree builder copies with drive 2, below the drive
 # of 4 that clock nets allow. The copies are set back to drive 4 and kept so through repair.
@@ -24,6 +32,33 @@ foreach inverter $clock_inverters {
 }
 puts "clock inverters at drive 4: [llength $clock_inverters]"
 set_dont_touch $clock_inverters
+
+# CLOCK LEAVES ACROSS THE FENCES
+# The tree builder gathers leaves without regard to the fences, and some leaves outside a bank strip drove
+# registers inside it as well, over an SRAM 400 um away, whose clock pins then switched in 245 ps at the typical
+# corner against the limit of 150. The strip's registers of such a leaf get a buffer of their own in the fence.
+set split_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    set fenced [dict create]
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        incr loads
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL"} {
+            dict lappend fenced [$group getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    dict for {group_name pins} $fenced {
+        if {[llength $pins] == $loads} continue
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+            -buffer_name clkbuf_fence -net_name clknet_fence]
+        [[ord::get_db_block] findGroup $group_name] addInst [[ord::get_db_block] findInst [get_full_name $buffer]]
+        incr split_leaves
+    }
+}
+puts "clock leaves split at the fences: $split_leaves"
 
 # HIGH-FANOUT TREES
 # Repair after the clock tree took out buffers of the reset and scan enable trees and strung new ones, which left
@@ -77,10 +112,15 @@ foreach root [dict keys $tree_roots] {
     puts "trees kept: [$root getName], [tree_keep $root] buffers"
 }
 
+# PIN REPAIRS
+source $::env(LUMI_ROOT)/flow/lumi_top/pin_repair.tcl
+
 # REPAIR
+# The tree's and the repairs' new cells join the bank fences that their loads lie in, before they are legalized.
 repair_timing_helper
+source $::env(LUMI_ROOT)/flow/lumi_top/fence_followers.tcl
 detailed_placement
-set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
+set_clock_uncertainty -hold $hold_uncertainty [concat $sram_clock_pins $capture_clock_pins]
 
 # TREE REPORT
 # Each clock pin reaches its tree through its bond pad and input pad cell, so those join the clock cell list here.

@@ -157,9 +157,9 @@ foreach {y0 y1} [list $north_mouth [$core yMax] [$core yMin] $south_mouth] {
 # NORTH AND SOUTH BANK FENCES
 # The logic of the north and south banks is fenced into the strip of its pair. Left free, the placer split each
 # bank's adder and DOUT registers between the strip and the centre, and the 185 wires between the halves crossed
-# the inner SRAM on TopMetal1, more than it has tracks for. Tree, repair and hold buffers join no fence, so the
-# fence must let other cells in: an exclusive one kept them out of the strip and left 0.5 pF wires to the SRAM
-# inputs.
+# the inner SRAM on TopMetal1, more than it has tracks for. The placers keep a cell that joins no fence out of the
+# strip, inclusive fence or not, so the gates whose loads all lie in a bank join it too, here and after each
+# repair.
 foreach bank {0 2} {
     lassign [box_of [dict get $srams $bank 1]] x0 y0 x1 y1
     lassign [box_of [dict get $srams $bank 0]] u0 v0 u1 v1
@@ -180,6 +180,7 @@ foreach bank {0 2} {
     puts [format "floorplan: bank %d fenced with %d cells into (%.2f %.2f) to (%.2f %.2f)" $bank $members \
         [microns $x0] [microns [expr {$y1 + $halo}]] [microns $x1] [microns [expr {$v0 - $halo}]]]
 }
+source $::env(LUMI_ROOT)/flow/lumi_top/fence_followers.tcl
 
 # CHANNELS
 # At 28 um a channel holds a few rows beside the partition, and the placer filled them with bank and bus logic.

@@ -84,7 +84,7 @@ floorplan-top: synth-top
 	mkdir -p $(TOP_LOGS)
 	@$(STAGE) $(TOP_STAMPS)/1_2_yosys $(TOP_RESULTS)/1_2_yosys.v -- $(TOP_NETLIST) $(TOP_SDC) -- $(TOP_ORFS) do-yosys
 	$(call top_step,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_top/synth_checks.tcl)
-	$(call top_step,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,outline.tcl pads.tcl floorplan.tcl scan_swap.tcl layers.tcl tracks.tcl))
+	$(call top_step,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,outline.tcl pads.tcl floorplan.tcl scan_swap.tcl fence_followers.tcl layers.tcl tracks.tcl))
 	$(call top_step,2_2_floorplan_macro,2_1_floorplan,)
 	$(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_top/rows.tcl)
 	$(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,pdn.tcl pdn_checks.tcl tm2_spacing.tcl))
@@ -93,7 +93,7 @@ floorplan-top: synth-top
 
 .PHONY: place-top
 place-top: floorplan-top
-	$(call top_step,3_1_place_gp_skip_io,2_floorplan,)
+	$(call top_step,3_1_place_gp_skip_io,2_floorplan,$(LUMI_ROOT)/flow/lumi_top/scan_stitch.tcl)
 	$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,)
 	$(call top_step,3_3_place_gp,3_2_place_iop,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,trees.tcl place_checks.tcl))
 	$(MAKE) --no-print-directory check-floorplan-top
@@ -110,14 +110,14 @@ placed-top: place-top
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-top
 cts-top: placed-top
-	$(call top_step,4_1_cts,3_place,$(LUMI_ROOT)/flow/lumi_top/cts.tcl)
+	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,cts.tcl pin_repair.tcl fence_followers.tcl))
 	@$(STAGE) $(TOP_STAMPS)/4_cts $(TOP_RESULTS)/4_cts.odb -- $(TOP_STAMPS)/4_1_cts -- $(TOP_ORFS) do-4_cts
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long
 # detailed routing starts.
 .PHONY: grt-top
 grt-top: cts-top
-	$(call top_step,5_1_grt,4_cts,)
+	$(call top_step,5_1_grt,4_cts,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,grt_fences.tcl fence_followers.tcl))
 
 .PHONY: route-top
 route-top: grt-top
