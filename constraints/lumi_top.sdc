@@ -68,10 +68,15 @@ if {$mode eq "shift"} {
 }
 
 # PORT ELECTRICALS
-# Every pin is a pad. The board drives each input like a drive-8 buffer and loads each output and inout pin with
-# 5 pF.
+# Every pin is a pad. The board drives each input like a drive-8 buffer and loads spi_miso and irq with 5 pF. The
+# adc_data pins carry 1 pF of trace to the ADC, and in shift mode the tester loads adc_data[15:8], which the chip
+# then drives, with 5 pF.
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
-set_load 5.0 [all_outputs]
+set_load 5.0 [get_ports {spi_miso irq}]
+set_load 1.0 [get_ports {adc_data[*]}]
+if {$mode eq "shift"} {
+    set_load 5.0 [get_ports {adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15]}]
+}
 
 # ADC LINK
 # Data change 1.0 to 5.0 ns after each adc_clk edge at the pins and are captured at the next edge. Every adc_data
@@ -87,11 +92,6 @@ if {$mode eq "func"} {
     set_output_delay -clock clk_adc -min 0.0 $adc_data_pins
     set_output_delay -clock clk_adc -clock_fall -max 0.0 -add_delay $adc_data_pins
     set_output_delay -clock clk_adc -clock_fall -min 0.0 -add_delay $adc_data_pins
-
-    # The partitions read scan_in only while scan_en is high, never in func, so the ADC bits that share those pads
-    # need only a bound there: one adc_clk period from the launching edge.
-    set_max_delay 24.95 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_pins {u_quad*/scan_in[*]}]
-    set_false_path -hold -from [get_clocks clk_adc] -to [get_pins {u_quad*/scan_in[*]}]
 }
 
 # SPI
@@ -105,14 +105,23 @@ if {$mode eq "func"} {
 }
 
 # SHIFT MODE PINS
-# The tester drives and samples every data pin on clk_core with 40% of the shift period on either side.
+# The tester strobes the scan outputs on clk_core with 40% of the shift period before the edge. spi_miso changes
+# at a falling SCK edge, so it is strobed with a quarter of the period, half of its 20 ns.
+# The budgets count from the clock edge at the pins. Scan inputs reach falling-edge flops first, which leaves them
+# half a period, so the tester drives every input with a quarter of the period.
 if {$mode eq "shift"} {
     set tester_inputs [get_ports {adc_data[*] adc_orbit spi_cs_n spi_mosi}]
-    set tester_outputs [get_ports {adc_data[*] spi_miso}]
-    set_input_delay -clock clk_core -max [expr {0.4 * $core_period}] $tester_inputs
+    set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] $tester_inputs
     set_input_delay -clock clk_core -min 0.0 $tester_inputs
-    set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] $tester_outputs
-    set_output_delay -clock clk_core -min 0.0 $tester_outputs
+    set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports {adc_data[*]}]
+    set_output_delay -clock clk_core -min 0.0 [get_ports {adc_data[*]}]
+    set_output_delay -clock clk_core -max [expr {0.25 * $core_period}] [get_ports spi_miso]
+    set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+
+    # spi_cs_n reaches the bus clock through a two-stage synchronizer in shift mode too, and the tester holds it
+    # high while shifting, so it keeps a bound of one shift period without a hold check.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports spi_cs_n]
+    set_false_path -hold -from [get_ports spi_cs_n]
 }
 
 # TEST PINS
@@ -167,4 +176,34 @@ if {$mode eq "func"} {
     # The end of a frame reaches clk_axi through the spi_cs_n synchronizer. The pin settles 40 ns after its SCK
     # edge, and the synchronizer needs it within one clk_axi cycle after that.
     set_max_delay 59.96 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_axi]
+}
+
+# SHIFT MODE DATA INPUTS
+if {$mode eq "shift"} {
+    # scan_en selects the scan input of every scan flop, so no flop captures its D input while shifting. Paths into
+    # D between different clock pins, which are asynchronous crossings in functional mode, are bounded to one shift
+    # period without a hold check. Chain hops reach SCD and stay fully timed.
+    # The clocks launching into each clock's registers are those that functional mode treats as asynchronous.
+    foreach {capture launch} {clk_adc clk_core clk_core {clk_adc clk_spi} clk_spi clk_core} {
+        set data_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] -filter "lib_pin_name == D"]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to $data_pins
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
+}
+
+# SCAN PATHS IN FUNCTIONAL MODE
+if {$mode eq "func"} {
+    # The chains join registers of different clock pins, which shift mode clocks in phase and functional mode never
+    # together. The scan inputs of the flops capture nothing in functional mode, and shift mode times those hops
+    # through their falling-edge hop flops, so here they are bounded to one shift period without a hold check.
+    # The chains start at the ADC pins, timed on clk_adc, and hop from adc_clk flops to clk_core ones and from
+    # spi_sck flops to clk_axi ones. Hops within one clock pin's tree stay fully timed and get hold repair in the
+    # flow, where scan_en is free. Synthesis has no scan flops yet.
+    if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]]} {
+        foreach {capture launch} {clk_core clk_adc clk_spi clk_adc clk_axi clk_spi} {
+            set scan_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] -filter "lib_pin_name == SCD"]
+            set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to $scan_pins
+            set_false_path -hold -from [get_clocks $launch] -to $scan_pins
+        }
+    }
 }

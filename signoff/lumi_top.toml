@@ -6,7 +6,7 @@ patience = 3
 [files]
 synth = "build/lumi_top/synth/lumi_top.v"
 def = "build/lumi_top/results/6_final.def"
-gds = "build/lumi_top/results/6_final.gds"
+gds = "build/lumi_top/results/6_final_filled.gds"
 
 [[mode]]
 name = "func"
@@ -18,12 +18,13 @@ sdc = ["constraints/lumi_top.sdc"]
 
 # SCAN
 # The scan flops are put in by the layout flow, so the scan ports are compared in functional mode with the scan
-# enable low.
+# enable low. The top's chain segments are stitched ahead of the partitions' scan inputs, which the partitions read
+# only while their scan enable, the same pin, is high, so those inputs are held too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_quad*/scan_in*" = 0 }
 ports = ["adc_data[15]", "adc_data[14]", "adc_data[13]", "adc_data[12]", "adc_data[11]", "adc_data[10]", "adc_data[9]", "adc_data[8]"]
 stage = "layout"
-reason = "scan flops are swapped in by the layout flow; the scan outputs share adc_data[15:8]"
+reason = "scan flops are swapped in and the top's segments stitched ahead of the partitions' scan inputs by the layout flow; the scan outputs share adc_data[15:8]"
 
 # CORNERS
 # The pads have Liberty of their own, at the kit's core corners with a 3.3 V ring.
@@ -40,17 +41,30 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # PORTS
+# adc_data is inout only because adc_data[15:8] carry the scan outputs. The chip drives those eight only in shift
+# mode, and the other 56 never, so in functional mode they carry only the 1 pF of trace to the ADC.
+[[timing.port]]
+name = "adc_data*"
+load_ff = 1000
+
 # The board drives every pin through a drive-8 buffer and loads every output with 5 pF.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_8"
 load_ff = 5000
 
-# The tester shifts with 40% of the 40 ns period on each side of the pins.
+# The tester drives the inputs with a quarter of the 40 ns shift period, since the scan inputs reach falling-edge
+# flops first, and strobes the scan outputs with 40% of it. spi_miso, which changes at a falling SCK edge, is
+# strobed with a quarter.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0, 16]
+input_ns = [0, 10]
+output_ns = [0, 10]
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
 output_ns = [0, 16]
 
 # The scan-out pads drive only in test mode, so in functional mode the ADC pins have no output timing.
@@ -91,6 +105,12 @@ lib = { slow = "build/lumi_quad/views/lumi_quad_slow_1p08V_125C.lib", typical = 
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_bridge.u_target.*"]
+reason = "the SPI logic has no reset synchronizer, since SCK runs only inside a frame; the host keeps spi_cs_n high while rst_n rises, so no SCK edge meets the release"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "the pin reset asserts every flop at once and is released in each domain through its own reset synchronizer; in test mode the synchronizers are bypassed"
@@ -130,9 +150,3 @@ reason = "response fields held by the bus side from before the response toggle u
 scheme = "other"
 from = ["u_spi_bridge.u_master.armed"]
 reason = "armed changes only while spi_cs_n is high, when it holds the SPI shift logic in reset and SCK does not run"
-
-[[crossing]]
-scheme = "other"
-from = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_data[4]", "adc_data[5]", "adc_data[6]", "adc_data[7]"]
-to = ["u_quad*.scan_in*"]
-reason = "the partitions read scan_in only while scan_en is high, in shift mode; in functional mode these pins carry ADC data to the capture flops alone"
