@@ -197,6 +197,7 @@ clean-quad:
 
 include $(LUMI_ROOT)/tools/equivalence.mk
 include flow/lumi_top/top.mk
+include $(LUMI_ROOT)/flow/lumi_top/fill.mk
 include $(LUMI_ROOT)/scripts/checks.mk
 include $(LUMI_ROOT)/scripts/scan.mk
 include $(LUMI_ROOT)/scripts/flat.mk
