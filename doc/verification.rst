@@ -63,6 +63,12 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
    * - ``tables``
      - every phase-table entry of all 16 channels written and read back, alignment delays at 7
 
+In a two-state simulation an asynchronous clear acts only on its edge, so a reset that is low from the start
+clears nothing. The top bench therefore starts ``rst_n`` high and drops it at 0.1 ns, and after the first reset it
+opens one frame without SCK, which gives the SPI shift logic (held in reset by ``spi_cs_n`` high from the start) its
+edge. Without these the ``init`` run failed for 14 of 20 random start seeds. The chip itself holds those flops
+clear by the level of the reset.
+
 Figures of the sustained run: 400 crossings per 1,000 core cycles and no lost sample. The partition bench measures a
 summary latency of 7 cycles.
 
