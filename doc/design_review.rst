@@ -111,8 +111,8 @@ the Glauconite-LUMI interface.
      - serious
      - The chain passes through a falling-edge flop of the sending clock at every such hop, which gives about
        18 ns of hold margin (specification, sections Clocks and Test).
-     - Scan shift simulation through every chain, ``make scan-sim-top``. The top's chains, with their hop flops,
-       are not stitched yet, so this case is still open.
+     - Scan shift simulation through every chain, ``make scan-sim-top``: all eight chains of the routed top, with
+       their four hop flops, flush with no unknown or wrong bit. Sign-off times the hops in shift mode.
    * - R13
      - A link error in mid-period stops accumulation, but the period still swaps and is released, and the host
        cannot tell a truncated period from a complete one.

@@ -113,6 +113,8 @@ Not tested
 - The ready-low arms of the bus handshakes inside the chip, because the bridge is always ready.
 - ``rst_n`` with ``adc_clk`` stopped.
 - Functional operation in test mode; scan shift has its own simulation (``make scan-sim-quad``,
-  ``make scan-sim-top``), which has run on the partition only.
+  ``make scan-sim-top``), which flushes every chain of the routed partition and of the routed top. The top's
+  segments have no length reported by the flow to compare with, so a swap of two scan inputs inside a top segment
+  would pass both the trace and the simulation; only a cut chain is caught there.
 - The model answers the unused top registers ``0x38`` and ``0x3C`` with ``SLVERR`` where the interface and the RTL
   give ``DECERR``. No check depends on it.

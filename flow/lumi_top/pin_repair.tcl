@@ -66,7 +66,8 @@ foreach pad_name {u_pad_test_mode u_pad_scan_en} {
 # flop of the clk_core tree takes the pad's data about 3.4 ns after that edge at the slow corner. The flow times
 # functional mode alone, where the ADC pins reach those flops only as bounded crossings, so it would never repair
 # that hold. Six delay cells (about 0.45 ns each at the fast corner, 1 ns at the slow one) go between the pad and
-# each such head, past the buffers that repair put behind the pad.
+# each such head, past the buffers that repair put behind the pad. They are kept from repair, which removed them
+# as buffers that functional timing does not need.
 proc clock_inversions {inst} {
     set inversions 0
     set net [[$inst findITerm CLK] getNet]
@@ -121,8 +122,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {[clock_inversions [$iterm getInst]] % 2} continue
         set head_pin [get_pins "[[$iterm getInst] getName]/SCD"]
         for {set cell 0} {$cell < 6} {incr cell} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $head_pin \
-                -buffer_name scan_head_delay -net_name scan_head
+            set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $head_pin \
+                -buffer_name scan_head_delay -net_name scan_head]
+            set_dont_touch $delay
             incr head_delays
         }
     }
