@@ -89,12 +89,12 @@ Sign-off's mutant and coverage checks pass on both levels (CI runs them on every
      - 29 of 30
      - 20 of 20
      - 100%
-     - 96.4%
+     - 96.5%
    * - ``lumi_top``
-     - 29 of 30
+     - 28 of 30
      - 19 of 20, one proved equivalent
      - 99.5%
-     - 97.9%
+     - 98.0%
 
 Survivors that no port shows in a short run:
 
@@ -103,6 +103,10 @@ Survivors that no port shows in a short run:
   handshake, so a ``rst_n`` in mid-traffic still clears it.
 - The SPI request synchronizer's first stage without reset: the stale toggle makes two reads of ``ID`` that have no
   side effect.
+- The pin-reset input of the write side's test-mode bypass stuck at 0: it holds the write side in reset only in
+  test mode, where no bench run operates the chip. A write side held in reset would hold the capture flops of
+  chains 4, 5 and 7 at 0 while shifting, which the scan shift simulation of the netlist would show, but no mutated
+  netlist has been simulated, so this survivor has no test yet.
 - The partition's bus write-data register without reset is reloaded before anything reads it; sign-off sets it
   aside as a scan-mode-only difference.
 

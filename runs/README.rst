@@ -129,6 +129,39 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router); kit deck: density only
      - 441,338
      - ``top_signoff_1.rst``
+   * - quad-final-4
+     - lumi_quad
+     - d2de87b
+     - GDS and views, input diodes, whole sign-off PASS
+     - +0.574
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 321,766
+     - ``runs/signoff.csv``
+   * - top-rounds-2
+     - lumi_top
+     - 5b4fd7c to 4aeda19
+     - GDS, sign-off checks by ``--only``
+     - func met, shift met
+     - 0
+     - met, at the last round
+     - 251 tracks, then 12
+     - 0 (router)
+     - about 447,000
+     - ``top_route_2.rst``
+   * - top-final-3
+     - lumi_top
+     - b87a7c4
+     - filled GDS, whole sign-off OPEN
+     - +1.134 (func), +2.797 (shift)
+     - 0
+     - +0.079
+     - 12 tracks
+     - 0 (router); kit deck with density clean
+     - 445,154
+     - ``top_signoff_2.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
