@@ -584,13 +584,14 @@ partition register about 2.7 ns at slow, ``clk_adc`` about 2 ns, ``clk_spi`` abo
 20 - 2 - 0.05 = 18 ns of hold margin against skew between the tester's clock pins. A rising-edge hop would have only
 the 50 ps hold uncertainty.
 
-The tester's budgets count from the clock edge at the pins. It drives every input with 10 ns (a quarter of the
-shift period), since most scan inputs reach falling-edge flops first and have only the half period. Chains that
-start at a rising-edge ``clk_core`` flop get delay cells between the pad and that flop, which hold the data past
-the clock's arrival there (about 3.4 ns at the slow corner). It strobes ``adc_data[15:8]`` 16 ns (40%) before the edge, and ``spi_miso``,
-which changes at a falling SCK edge, 10 ns before it, half of the 20 ns that the half period leaves. While shifting, no scan flop captures its D input, so the paths into D between two clock pins are bounded
-to one shift period and have no hold check, as the crossings have in functional mode. The chain hops reach the
-scan inputs and keep both checks.
+The tester's budgets count from the clock edge at the pins. It drives every input with 10 ns (a quarter of the shift
+period), since most scan inputs reach falling-edge flops first and have only the half period. Chains that start at a
+rising-edge ``clk_core`` flop get delay cells between the pad and that flop, which hold the data past the clock's
+arrival there (about 3.4 ns at the slow corner). It strobes ``adc_data[15:8]`` 16 ns (40%) before the edge, and
+``spi_miso``, which changes at a falling SCK edge, 10 ns before it, half of the 20 ns that the half period leaves.
+While shifting, no scan flop captures its D input, so the paths into D between two clock pins are bounded to one
+shift period and have no hold check, as the crossings have in functional mode. The chain hops reach the scan inputs
+and keep both checks.
 
 The board loads ``spi_miso`` and ``irq`` with 5 pF, and the tester loads ``adc_data[15:8]`` with 5 pF in shift
 mode, when the chip drives them. In functional mode every ``adc_data`` pin is an input with 1 pF of trace to the
