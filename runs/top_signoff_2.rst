@@ -62,3 +62,7 @@ Not run or not judged here
 - The flat timing of both levels together is the project's own run (``make flat-timing``): functional setup
   +0.294 ns and hold +0.012 ns, shift setup +2.775 ns and hold +0.012 ns, with both levels' extracted parasitics.
 - The fill is in the GDS alone, so the extraction that times the top does not see it.
+- The ``clk_core`` tree is the tree builder's, about 20 levels from the north pad with a latency of 3.66 ns at the
+  slow corner, not the trunk that the specification plans; it meets the skew, slew and port checks.
+- One mutant survives that the earlier run did not have: the pin-reset input of the write side's test-mode bypass
+  stuck at 0, which shows only in test mode, where no bench run operates the chip.
