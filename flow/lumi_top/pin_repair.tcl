@@ -3,6 +3,7 @@
 # the SRAM's slew limit, which is lowest at the typical corner (0.476 ns), and their nets broke the antenna rule.
 # Every switching SRAM input therefore gets a buffer of its own beside the pin.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc pin_driver {net} {
     foreach iterm [$net getITerms] {
@@ -32,7 +33,6 @@ foreach inst [$block getInsts] {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "A_CLK" || ![pin_is_switching $iterm]} continue
         lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "[$inst getName]/$pin"] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name sram_input_buffer -net_name sram_input
@@ -48,7 +48,6 @@ puts "SRAM input buffers: $sram_buffers"
 # limit of 1.2 ns, and scan_en's net broke the antenna rule, since the pad pin shows the router no diffusion.
 # Each pad gets a buffer at its core pin. Their nets are roots of kept trees, so each is released for the
 # insertion and kept again after it.
-set dbu [$block getDbUnitsPerMicron]
 foreach pad_name {u_pad_test_mode u_pad_scan_en} {
     set pad [$block findInst $pad_name]
     set pad_net [[$pad findITerm p2c] getNet]
@@ -68,32 +67,7 @@ foreach pad_name {u_pad_test_mode u_pad_scan_en} {
 # that hold. Six delay cells (about 0.45 ns each at the fast corner, 1 ns at the slow one) go between the pad and
 # each such head, past the buffers that repair put behind the pad. They are kept from repair, which removed them
 # as buffers that functional timing does not need.
-proc clock_inversions {inst} {
-    set inversions 0
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                set driver_pin [[$iterm getMTerm] getName]
-            }
-        }
-        if {$driver eq "NULL"} break
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-            incr inversions
-            set net [[$driver findITerm A] getNet]
-        } elseif {[string match sg13g2_buf_* $master]} {
-            set net [[$driver findITerm A] getNet]
-        } elseif {[string match sg13g2_*lgcp_* $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } else {
-            break
-        }
-    }
-    return $inversions
-}
+source $::env(LUMI_ROOT)/flow/lumi_top/clock_sources.tcl
 
 set head_delays 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -119,7 +93,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set nets $next
     }
     foreach iterm $heads {
-        if {[clock_inversions [$iterm getInst]] % 2} continue
+        if {[lindex [clock_of [[[$iterm getInst] findITerm CLK] getNet]] 2]} continue
         set head_pin [get_pins "[[$iterm getInst] getName]/SCD"]
         for {set cell 0} {$cell < 6} {incr cell} {
             set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $head_pin \

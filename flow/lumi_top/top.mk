@@ -93,7 +93,7 @@ floorplan-top: synth-top
 
 .PHONY: place-top
 place-top: floorplan-top
-	$(call top_step,3_1_place_gp_skip_io,2_floorplan,$(LUMI_ROOT)/flow/lumi_top/scan_stitch.tcl)
+	$(call top_step,3_1_place_gp_skip_io,2_floorplan,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,scan_stitch.tcl clock_sources.tcl))
 	$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,)
 	$(call top_step,3_3_place_gp,3_2_place_iop,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,trees.tcl place_checks.tcl))
 	$(MAKE) --no-print-directory check-floorplan-top
@@ -110,7 +110,7 @@ placed-top: place-top
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-top
 cts-top: placed-top
-	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,cts.tcl pin_repair.tcl fence_followers.tcl))
+	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,cts.tcl pin_repair.tcl clock_sources.tcl fence_followers.tcl))
 	@$(STAGE) $(TOP_STAMPS)/4_cts $(TOP_RESULTS)/4_cts.odb -- $(TOP_STAMPS)/4_1_cts -- $(TOP_ORFS) do-4_cts
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long
