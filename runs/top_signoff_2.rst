@@ -3,7 +3,9 @@ lumi_top sign-off, second whole run
 
 The second whole sign-off of the chip top, on the layout that the flow of commit b87a7c4 builds (``make fill-top``:
 routed, with the top's scan segments, the bank fences' followers, the pin repairs and the chip fill), with the
-sign-off configuration and pending list of that commit. 8 threads, patience 3, ``--record``. Verdict:
+sign-off configuration and pending list of that commit. The flow ran its stages up to placement at 8 threads
+and those from the clock tree on at 6 (``THREADS=6``); a rebuild at those counts gives the same DEF at every stage.
+Sign-off ran at 8 threads, patience 3, ``--record``. Verdict:
 ``SIGNOFF OPEN lumi_top (not signed off): 27 passed; open: placement, electrical, constrained``.
 
 A first attempt at the same stage (commit 4aeda19) was stopped after its timing checks: shift-mode hold failed at
