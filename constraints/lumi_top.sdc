@@ -69,29 +69,30 @@ if {$mode eq "shift"} {
 
 # PORT ELECTRICALS
 # Every pin is a pad. The board drives each input like a drive-8 buffer and loads spi_miso and irq with 5 pF. The
-# adc_data pins carry 1 pF of trace to the ADC, and in shift mode the tester loads adc_data[15:8], which the chip
-# then drives, with 5 pF.
+# scan-out channels adc_ch02 and adc_ch03 carry 1 pF of trace to the ADC, and in shift mode the chip drives them
+# into the tester's 5 pF.
+set scan_out_pins [get_ports {adc_ch02[*] adc_ch03[*]}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [get_ports {spi_miso irq}]
-set_load 1.0 [get_ports {adc_data[*]}]
 if {$mode eq "shift"} {
-    set_load 5.0 [get_ports {adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15]}]
+    set_load 5.0 $scan_out_pins
+} else {
+    set_load 1.0 $scan_out_pins
 }
 
 # ADC LINK
-# Data change 1.0 to 5.0 ns after each adc_clk edge at the pins and are captured at the next edge. Every adc_data
-# pin is declared inout, so each gets an output delay too, though only adc_data[15:8] drive, and only in test mode.
-set adc_pins [get_ports {adc_data[*] adc_orbit}]
-set adc_data_pins [get_ports {adc_data[*]}]
+# Data change 1.0 to 5.0 ns after each adc_clk edge at the pins and are captured at the next edge. The scan-out
+# channels are inout, so they get an output delay too, though their pads drive only in test mode.
+set adc_pins [get_ports {adc_ch*[*] adc_orbit}]
 if {$mode eq "func"} {
     set_input_delay -clock clk_adc -max 5.0 $adc_pins
     set_input_delay -clock clk_adc -min 1.0 $adc_pins
     set_input_delay -clock clk_adc -clock_fall -max 5.0 -add_delay $adc_pins
     set_input_delay -clock clk_adc -clock_fall -min 1.0 -add_delay $adc_pins
-    set_output_delay -clock clk_adc -max 0.0 $adc_data_pins
-    set_output_delay -clock clk_adc -min 0.0 $adc_data_pins
-    set_output_delay -clock clk_adc -clock_fall -max 0.0 -add_delay $adc_data_pins
-    set_output_delay -clock clk_adc -clock_fall -min 0.0 -add_delay $adc_data_pins
+    set_output_delay -clock clk_adc -max 0.0 $scan_out_pins
+    set_output_delay -clock clk_adc -min 0.0 $scan_out_pins
+    set_output_delay -clock clk_adc -clock_fall -max 0.0 -add_delay $scan_out_pins
+    set_output_delay -clock clk_adc -clock_fall -min 0.0 -add_delay $scan_out_pins
 }
 
 # SPI
@@ -110,11 +111,11 @@ if {$mode eq "func"} {
 # The budgets count from the clock edge at the pins. Scan inputs reach falling-edge flops first, which leaves them
 # half a period, so the tester drives every input with a quarter of the period.
 if {$mode eq "shift"} {
-    set tester_inputs [get_ports {adc_data[*] adc_orbit spi_cs_n spi_mosi}]
+    set tester_inputs [get_ports {adc_ch*[*] adc_orbit spi_cs_n spi_mosi}]
     set_input_delay -clock clk_core -max [expr {0.25 * $core_period}] $tester_inputs
     set_input_delay -clock clk_core -min 0.0 $tester_inputs
-    set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports {adc_data[*]}]
-    set_output_delay -clock clk_core -min 0.0 [get_ports {adc_data[*]}]
+    set_output_delay -clock clk_core -max [expr {0.4 * $core_period}] $scan_out_pins
+    set_output_delay -clock clk_core -min 0.0 $scan_out_pins
     set_output_delay -clock clk_core -max [expr {0.25 * $core_period}] [get_ports spi_miso]
     set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
 

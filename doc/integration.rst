@@ -171,8 +171,9 @@ run confirms it.
 Scan chains
 -----------
 
-Chain ``i`` runs from pad ``adc_data[i]`` through segment ``i`` of the top's registers and then through the
-partition's own chain ``i mod 2`` to pad ``adc_data[8 + i]``.
+Chain ``i`` runs from pin ``i`` of the scan inputs (``adc_ch00``, then ``adc_ch01``) through segment ``i`` of the
+top's registers and then through the partition's own chain ``i mod 2`` to pin ``i`` of the scan outputs
+(``adc_ch02``, then ``adc_ch03``).
 
 .. list-table::
    :header-rows: 1
@@ -182,21 +183,21 @@ partition's own chain ``i mod 2`` to pad ``adc_data[8 + i]``.
      - partition
      - scan output pads
    * - 0, 1
-     - ``adc_data[0]``, ``adc_data[1]``
+     - ``adc_ch00[0]``, ``adc_ch00[1]``
      - ``u_quad0``
-     - ``adc_data[8]``, ``adc_data[9]``
+     - ``adc_ch02[0]``, ``adc_ch02[1]``
    * - 2, 3
-     - ``adc_data[2]``, ``adc_data[3]``
+     - ``adc_ch00[2]``, ``adc_ch00[3]``
      - ``u_quad1``
-     - ``adc_data[10]``, ``adc_data[11]``
+     - ``adc_ch02[2]``, ``adc_ch02[3]``
    * - 4, 5
-     - ``adc_data[4]``, ``adc_data[5]``
+     - ``adc_ch01[0]``, ``adc_ch01[1]``
      - ``u_quad2``
-     - ``adc_data[12]``, ``adc_data[13]``
+     - ``adc_ch03[0]``, ``adc_ch03[1]``
    * - 6, 7
-     - ``adc_data[6]``, ``adc_data[7]``
+     - ``adc_ch01[2]``, ``adc_ch01[3]``
      - ``u_quad3``
-     - ``adc_data[14]``, ``adc_data[15]``
+     - ``adc_ch03[2]``, ``adc_ch03[3]``
 
 - The partition's chains are stitched in its own flow (1,428 and 1,427 flops) and the top never restitches them.
 - A top segment starts with negative-edge flops, if it has any, and passes through a falling-edge flop of the sending
@@ -219,13 +220,13 @@ The ring uses the kit's ``sg13g2_IOPad`` cells (80 x 180 um) with ``sg13g2_Corne
      - ``clk_core``, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, ``scan_en``,
        ``test_mode``
    * - south
-     - ``adc_clk`` in the middle, ``adc_orbit``, ``adc_data[41:22]``
+     - ``adc_clk`` in the middle, ``adc_orbit``, ``adc_ch05[3:2]`` to ``adc_ch10[1:0]``
    * - west
-     - ``adc_data[21:0]``
+     - ``adc_ch00`` to ``adc_ch04``, ``adc_ch05[1:0]``
    * - east
-     - ``adc_data[63:42]``
+     - ``adc_ch10[3:2]`` to ``adc_ch15``
 
-- Inputs use ``sg13g2_IOPadIn``. ``adc_data[15:8]`` use ``sg13g2_IOPadInOut16mA``, enabled by ``test_mode`` and
+- Inputs use ``sg13g2_IOPadIn``. ``adc_ch02`` and ``adc_ch03`` use ``sg13g2_IOPadInOut16mA``, enabled by ``test_mode`` and
   driven by the scan outputs. ``spi_miso`` and ``irq`` use ``sg13g2_IOPadOut16mA``.
 - Core supply pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) and I/O supply pads (``sg13g2_IOPadIOVdd``,
   ``sg13g2_IOPadIOVss``) fill the remaining slots on every side. Their number follows from the top's drop analysis.

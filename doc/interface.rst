@@ -61,22 +61,29 @@ Every pin goes through an ``sg13g2_IOPad`` cell of the pad ring, which is part o
      - in
      - south
      - orbit marker, double data rate
-   * - ``adc_data[63:0]``
+   * - ``adc_ch00[3:0]``, ``adc_ch01[3:0]``
+     - in
+     - west
+     - codes of channels 0 and 1, double data rate. In test mode they carry the scan inputs.
+   * - ``adc_ch02[3:0]``, ``adc_ch03[3:0]``
      - inout
+     - west
+     - codes of channels 2 and 3, double data rate. In test mode they drive the scan outputs.
+   * - ``adc_ch04[3:0]`` to ``adc_ch15[3:0]``
+     - in
      - west, south, east
-     - channel codes, double data rate, four pins per channel. In test mode ``adc_data[7:0]`` carry the scan inputs and
-       ``adc_data[15:8]`` drive the scan outputs.
+     - codes of channels 4 to 15, double data rate
 
-``adc_data[15:8]`` use bidirectional pads that drive only while ``test_mode`` is high. All other ``adc_data`` pads are
-input pads.
+``adc_ch02`` and ``adc_ch03`` use bidirectional pads that drive only while ``test_mode`` is high. All other channel
+pads are input pads.
 
 ADC link
 ~~~~~~~~
 
 One crossing is one ``adc_clk`` period, starting at a rising edge. Each data pin carries two bits per crossing: the bit
-captured on the rising edge and the bit captured on the following falling edge. Channel ``c`` (0 to 15) uses pins
-``adc_data[4c+3:4c]``. For pin ``4c+k`` the rising-edge bit is code bit ``2k+1`` and the falling-edge bit is code bit
-``2k``. The code is 8 bits: range in bits 7 and 6, mantissa in bits 5 to 0.
+captured on the rising edge and the bit captured on the following falling edge. Channel ``c`` (0 to 15) uses the four
+pins of its own port, ``adc_ch00`` to ``adc_ch15``. For pin ``k`` the rising-edge bit is code bit ``2k+1`` and the
+falling-edge bit is code bit ``2k``. The code is 8 bits: range in bits 7 and 6, mantissa in bits 5 to 0.
 
 The orbit marker is a crossing in which ``adc_orbit`` is high at both edges. A crossing in which it is high at only one
 edge is a framing error and sets the link error (section Link errors).

@@ -558,9 +558,10 @@ for each.
 Test
 ----
 
-There are eight scan chains. Chain ``i`` starts at pad ``adc_data[i]``, runs through a segment of top registers, then
-through chain ``i mod 2`` of partition ``i div 2``, and ends at pad ``adc_data[8+i]``. Pads ``adc_data[15:8]`` drive
-only while ``test_mode`` is high.
+There are eight scan chains. Chain ``i`` starts at pin ``i`` of the scan inputs (``adc_ch00[3:0]``, then
+``adc_ch01[3:0]``), runs through a segment of top registers, then through chain ``i mod 2`` of partition ``i div 2``,
+and ends at pin ``i`` of the scan outputs (``adc_ch02[3:0]``, then ``adc_ch03[3:0]``). The pads of ``adc_ch02`` and
+``adc_ch03`` drive only while ``test_mode`` is high.
 
 - The partition's 3,800 flops make two chains of about 1,900, and the top's 4,200 flops give eight segments of
   about 530. A chain is then about 2,400 flops long and takes about 100 us to load at 25 MHz.
@@ -587,15 +588,15 @@ the 50 ps hold uncertainty.
 The tester's budgets count from the clock edge at the pins. It drives every input with 10 ns (a quarter of the shift
 period), since most scan inputs reach falling-edge flops first and have only the half period. Chains that start at a
 rising-edge ``clk_core`` flop get delay cells between the pad and that flop, which hold the data past the clock's
-arrival there (about 3.4 ns at the slow corner). It strobes ``adc_data[15:8]`` 16 ns (40%) before the edge, and
+arrival there (about 3.4 ns at the slow corner). It strobes ``adc_ch02`` and ``adc_ch03`` 16 ns (40%) before the edge, and
 ``spi_miso``, which changes at a falling SCK edge, 10 ns before it, half of the 20 ns that the half period leaves.
 While shifting, no scan flop captures its D input, so the paths into D between two clock pins are bounded to one
 shift period and have no hold check, as the crossings have in functional mode. The chain hops reach the scan inputs
 and keep both checks.
 
-The board loads ``spi_miso`` and ``irq`` with 5 pF, and the tester loads ``adc_data[15:8]`` with 5 pF in shift
-mode, when the chip drives them. In functional mode every ``adc_data`` pin is an input with 1 pF of trace to the
-ADC. The other 56 ``adc_data`` pins are declared inout only because they share a vector with the scan outputs.
+The board loads ``spi_miso`` and ``irq`` with 5 pF, and the tester loads ``adc_ch02`` and ``adc_ch03`` with 5 pF in
+shift mode, when the chip drives them. In functional mode these two channels are inputs with 1 pF of trace to the
+ADC, like the other fourteen, which are input ports.
 
 Cell counts
 -----------

@@ -27,14 +27,15 @@ scan-sim-quad:
 	$(call SCAN_QUAD,$(SCAN_BUILD)/quad,$(SCAN_QUAD_NETLIST))
 
 # LUMI_TOP
-# Chain i runs from pad adc_data[i] through a top segment and partition i/2 to pad adc_data[8+i]. The
+# Chain i runs from pin i of the scan inputs (adc_ch00, then adc_ch01) through a top segment and partition i/2
+# to pin i of the scan outputs (adc_ch02, then adc_ch03). The
 # partitions are simulated from their own routed netlist, and every clock pin is pulsed as one shift clock.
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SCAN_TOP_QUAD_NETLIST ?= $(QUAD_VIEWS)/lumi_quad.v
 SCAN_TOP_LIBS = $(KIT_LIB_SLOW) $(KIT_IO_LIB_SLOW) $(TOP_SRAM_LIB_SLOW) $(HIST_SRAM_LIB_SLOW)
-SCAN_TOP_CHAINS = adc_data[0]:adc_data[8] adc_data[1]:adc_data[9] adc_data[2]:adc_data[10] \
-    adc_data[3]:adc_data[11] adc_data[4]:adc_data[12] adc_data[5]:adc_data[13] adc_data[6]:adc_data[14] \
-    adc_data[7]:adc_data[15]
+SCAN_TOP_CHAINS = adc_ch00[0]:adc_ch02[0] adc_ch00[1]:adc_ch02[1] adc_ch00[2]:adc_ch02[2] \
+    adc_ch00[3]:adc_ch02[3] adc_ch01[0]:adc_ch03[0] adc_ch01[1]:adc_ch03[1] adc_ch01[2]:adc_ch03[2] \
+    adc_ch01[3]:adc_ch03[3]
 SCAN_TOP_CLOCKS = clk_core adc_clk spi_sck
 
 SCAN_TOP = $(call SCAN_SHIFT,$(1),lumi_top,$(2) $(SCAN_TOP_QUAD_NETLIST),$(SCAN_TOP_LIBS),$(SCAN_TOP_CHAINS), \

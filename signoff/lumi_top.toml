@@ -22,9 +22,9 @@ sdc = ["constraints/lumi_top.sdc"]
 # only while their scan enable, the same pin, is high, so those inputs are held too.
 [[inserted]]
 hold = { scan_en = 0, "u_quad*/scan_in*" = 0 }
-ports = ["adc_data[15]", "adc_data[14]", "adc_data[13]", "adc_data[12]", "adc_data[11]", "adc_data[10]", "adc_data[9]", "adc_data[8]"]
+ports = ["adc_ch02[0]", "adc_ch02[1]", "adc_ch02[2]", "adc_ch02[3]", "adc_ch03[0]", "adc_ch03[1]", "adc_ch03[2]", "adc_ch03[3]"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's segments stitched ahead of the partitions' scan inputs by the layout flow; the scan outputs share adc_data[15:8]"
+reason = "scan flops are swapped in and the top's segments stitched ahead of the partitions' scan inputs by the layout flow; the scan outputs share the ADC channels adc_ch02 and adc_ch03"
 
 # CORNERS
 # The pads have Liberty of their own, at the kit's core corners with a 3.3 V ring.
@@ -41,10 +41,10 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # PORTS
-# adc_data is inout only because adc_data[15:8] carry the scan outputs. The chip drives those eight only in shift
-# mode, and the other 56 never, so in functional mode they carry only the 1 pF of trace to the ADC.
+# adc_ch02 and adc_ch03 are inout because they carry the scan outputs. The chip drives them only in shift mode, so
+# in functional mode they carry only the 1 pF of trace to the ADC.
 [[timing.port]]
-name = "adc_data*"
+name = "adc_ch0[23]*"
 load_ff = 1000
 
 # The board drives every pin through a drive-8 buffer and loads every output with 5 pF.
@@ -63,13 +63,13 @@ input_ns = [0, 10]
 output_ns = [0, 10]
 
 [[timing.port]]
-name = "adc_data*"
+name = "adc_ch0[23]*"
 modes = ["shift"]
 output_ns = [0, 16]
 
 # The scan-out pads drive only in test mode, so in functional mode the ADC pins have no output timing.
 [[timing.port]]
-name = "adc_data*"
+name = "adc_ch0[23]*"
 modes = ["func"]
 output_ns = [0, 0]
 
@@ -80,7 +80,7 @@ output_ns = [0, 0]
 
 # The 5 pF board load is above the output pads' Liberty limit of about 2.1 pF, and inside their tables.
 [[timing.macro_pin]]
-name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "g_adc_scan_out[*].u_pad/pad"]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "g_adc_ch02[*].u_pad/pad", "g_adc_ch03[*].u_pad/pad"]
 reason = "the board's 5 pF load lies beyond the pad's stated capacitance limit but within its characterised tables"
 
 # PAD RING

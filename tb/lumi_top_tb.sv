@@ -90,7 +90,8 @@ module lumi_top_tb;
   logic [63:0] adc_level = '0;
   wire  [63:0] adc_data;
 
-  // adc_data[15:8] are the scan-out pads; the bench releases them only for the pad check
+  // The bench drives the 64 channel pins as one vector, pin k of channel c at bit 4c+k. Bits 15:8 are the scan-out
+  // channels adc_ch02 and adc_ch03, which the bench releases only for the pad check.
   logic        scan_pads_released = 1'b0;
   logic        scan_pad_pull = 1'b0;
 
@@ -109,7 +110,22 @@ module lumi_top_tb;
     .test_mode (test_mode),
     .adc_clk   (adc_clk),
     .adc_orbit (adc_orbit),
-    .adc_data  (adc_data)
+    .adc_ch00  (adc_data[3:0]),
+    .adc_ch01  (adc_data[7:4]),
+    .adc_ch02  (adc_data[11:8]),
+    .adc_ch03  (adc_data[15:12]),
+    .adc_ch04  (adc_data[19:16]),
+    .adc_ch05  (adc_data[23:20]),
+    .adc_ch06  (adc_data[27:24]),
+    .adc_ch07  (adc_data[31:28]),
+    .adc_ch08  (adc_data[35:32]),
+    .adc_ch09  (adc_data[39:36]),
+    .adc_ch10  (adc_data[43:40]),
+    .adc_ch11  (adc_data[47:44]),
+    .adc_ch12  (adc_data[51:48]),
+    .adc_ch13  (adc_data[55:52]),
+    .adc_ch14  (adc_data[59:56]),
+    .adc_ch15  (adc_data[63:60])
   );
 
   // REPORTING

@@ -66,30 +66,30 @@ place_side IO_NORTH {
 # SOUTH, LEFT TO RIGHT
 # adc_clk sits in the middle of the south arm between I/O supply pads, which keep the data pads off it.
 place_side IO_SOUTH {
-    u_pad_south_iovdd0 adc_data[22] adc_data[23] adc_data[24] adc_data[25] u_pad_south_vdd0 adc_data[26]
-    adc_data[27] adc_data[28] adc_data[29] u_pad_south_vss0 adc_data[30] adc_data[31] adc_orbit
-    u_pad_south_iovss0 adc_clk u_pad_south_iovdd1 adc_data[32] adc_data[33] adc_data[34] u_pad_south_vdd1
-    adc_data[35] adc_data[36] adc_data[37] adc_data[38] u_pad_south_vss1 adc_data[39] adc_data[40] adc_data[41]
+    u_pad_south_iovdd0 adc_ch05[2] adc_ch05[3] adc_ch06[0] adc_ch06[1] u_pad_south_vdd0 adc_ch06[2]
+    adc_ch06[3] adc_ch07[0] adc_ch07[1] u_pad_south_vss0 adc_ch07[2] adc_ch07[3] adc_orbit
+    u_pad_south_iovss0 adc_clk u_pad_south_iovdd1 adc_ch08[0] adc_ch08[1] adc_ch08[2] u_pad_south_vdd1
+    adc_ch08[3] adc_ch09[0] adc_ch09[1] adc_ch09[2] u_pad_south_vss1 adc_ch09[3] adc_ch10[0] adc_ch10[1]
     u_pad_south_iovss1
 }
 
 # WEST, BOTTOM TO TOP
-# The data pins run on round the die: adc_data[21] at the south-west corner, adc_data[42] at the south-east.
+# The data pins run on round the die: adc_ch05[1] at the south-west corner, adc_ch10[2] at the south-east.
 place_side IO_WEST {
-    u_pad_west_iovss1 adc_data[21] adc_data[20] u_pad_west_vss1 adc_data[19] adc_data[18] adc_data[17]
-    adc_data[16] u_pad_west_vdd1 adc_data[15] adc_data[14] adc_data[13] adc_data[12] u_pad_west_iovdd1
-    adc_data[11] u_pad_west_iovss0 adc_data[10] adc_data[9] adc_data[8] u_pad_west_vss0 adc_data[7]
-    adc_data[6] adc_data[5] adc_data[4] u_pad_west_vdd0 adc_data[3] adc_data[2] adc_data[1] adc_data[0]
+    u_pad_west_iovss1 adc_ch05[1] adc_ch05[0] u_pad_west_vss1 adc_ch04[3] adc_ch04[2] adc_ch04[1]
+    adc_ch04[0] u_pad_west_vdd1 adc_ch03[3] adc_ch03[2] adc_ch03[1] adc_ch03[0] u_pad_west_iovdd1
+    adc_ch02[3] u_pad_west_iovss0 adc_ch02[2] adc_ch02[1] adc_ch02[0] u_pad_west_vss0 adc_ch01[3]
+    adc_ch01[2] adc_ch01[1] adc_ch01[0] u_pad_west_vdd0 adc_ch00[3] adc_ch00[2] adc_ch00[1] adc_ch00[0]
     u_pad_west_iovdd0
 }
 
 # EAST, BOTTOM TO TOP
 place_side IO_EAST {
-    u_pad_east_iovdd0 adc_data[42] adc_data[43] adc_data[44] adc_data[45] u_pad_east_vdd0 adc_data[46]
-    adc_data[47] adc_data[48] adc_data[49] u_pad_east_vss0 adc_data[50] adc_data[51] adc_data[52]
-    u_pad_east_iovss0 adc_data[53] u_pad_east_iovdd1 adc_data[54] adc_data[55] adc_data[56] adc_data[57]
-    u_pad_east_vdd1 adc_data[58] adc_data[59] adc_data[60] adc_data[61] u_pad_east_vss1 adc_data[62]
-    adc_data[63] u_pad_east_iovss1
+    u_pad_east_iovdd0 adc_ch10[2] adc_ch10[3] adc_ch11[0] adc_ch11[1] u_pad_east_vdd0 adc_ch11[2]
+    adc_ch11[3] adc_ch12[0] adc_ch12[1] u_pad_east_vss0 adc_ch12[2] adc_ch12[3] adc_ch13[0]
+    u_pad_east_iovss0 adc_ch13[1] u_pad_east_iovdd1 adc_ch13[2] adc_ch13[3] adc_ch14[0] adc_ch14[1]
+    u_pad_east_vdd1 adc_ch14[2] adc_ch14[3] adc_ch15[0] adc_ch15[1] u_pad_east_vss1 adc_ch15[2]
+    adc_ch15[3] u_pad_east_iovss1
 }
 
 # CORNERS, FILLERS AND BOND PADS

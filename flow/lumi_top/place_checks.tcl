@@ -1,9 +1,10 @@
 source $::env(LUMI_ROOT)/flow/common/checks.tcl
 
 # UNCONSTRAINED ENDPOINTS
-# Every adc_data pin is declared inout. Only adc_data[15:8] have pads that can drive, and only in test mode, so in
-# func no path reaches any of them as an output and the timer lists them as unconstrained endpoints. They are left
-# out here by name and counted, and any other line stops the stage as in the partition's check.
+# The scan-out channels adc_ch02 and adc_ch03 are the only inout pins. Their pads drive only in test mode, which the
+# flow's constraints hold low, so no path reaches them as outputs and the timer lists them as unconstrained
+# endpoints. They are left out here by name and counted, and any other line stops the stage as in the partition's
+# check.
 proc inout_pins {} {
     set names {}
     foreach port [[ord::get_db_block] getBTerms] {

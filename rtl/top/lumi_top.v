@@ -11,7 +11,22 @@ module lumi_top (
     input  wire        test_mode,
     input  wire        adc_clk,
     input  wire        adc_orbit,
-    inout  wire [63:0] adc_data
+    input  wire [3:0]  adc_ch00,
+    input  wire [3:0]  adc_ch01,
+    inout  wire [3:0]  adc_ch02,
+    inout  wire [3:0]  adc_ch03,
+    input  wire [3:0]  adc_ch04,
+    input  wire [3:0]  adc_ch05,
+    input  wire [3:0]  adc_ch06,
+    input  wire [3:0]  adc_ch07,
+    input  wire [3:0]  adc_ch08,
+    input  wire [3:0]  adc_ch09,
+    input  wire [3:0]  adc_ch10,
+    input  wire [3:0]  adc_ch11,
+    input  wire [3:0]  adc_ch12,
+    input  wire [3:0]  adc_ch13,
+    input  wire [3:0]  adc_ch14,
+    input  wire [3:0]  adc_ch15
 );
 
     // PAD SIDE NETS
@@ -26,6 +41,8 @@ module lumi_top (
     wire         test_mode_in;
     wire         adc_clk_in;
     wire         adc_orbit_in;
+    wire [7:0]   adc_scan_in_pins;
+    wire [47:0]  adc_data_pins;
     wire [63:0]  adc_data_in;
     wire [7:0]   scan_out;
 
@@ -162,27 +179,40 @@ module lumi_top (
         .p2c (adc_orbit_in)
     );
 
-    // Scan inputs share adc_data[7:0] and scan outputs drive adc_data[15:8] in test mode.
+    // Channels 0 and 1 also carry the scan inputs, and channels 2 and 3 drive the scan outputs in test mode.
+    assign adc_scan_in_pins = {adc_ch01, adc_ch00};
+    assign adc_data_pins = {adc_ch15, adc_ch14, adc_ch13, adc_ch12, adc_ch11, adc_ch10, adc_ch09, adc_ch08,
+                            adc_ch07, adc_ch06, adc_ch05, adc_ch04};
+
     generate
         for (pin = 0; pin < 8; pin = pin + 1) begin : g_adc_scan_in
             sg13g2_IOPadIn u_pad (
-                .pad (adc_data[pin]),
+                .pad (adc_scan_in_pins[pin]),
                 .p2c (adc_data_in[pin])
             );
         end
 
-        for (pin = 8; pin < 16; pin = pin + 1) begin : g_adc_scan_out
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_adc_ch02
             sg13g2_IOPadInOut16mA u_pad (
-                .pad    (adc_data[pin]),
-                .c2p    (scan_out[pin - 8]),
+                .pad    (adc_ch02[pin]),
+                .c2p    (scan_out[pin]),
                 .c2p_en (test_mode_in),
-                .p2c    (adc_data_in[pin])
+                .p2c    (adc_data_in[8 + pin])
+            );
+        end
+
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_adc_ch03
+            sg13g2_IOPadInOut16mA u_pad (
+                .pad    (adc_ch03[pin]),
+                .c2p    (scan_out[4 + pin]),
+                .c2p_en (test_mode_in),
+                .p2c    (adc_data_in[12 + pin])
             );
         end
 
         for (pin = 16; pin < 64; pin = pin + 1) begin : g_adc_data
             sg13g2_IOPadIn u_pad (
-                .pad (adc_data[pin]),
+                .pad (adc_data_pins[pin - 16]),
                 .p2c (adc_data_in[pin])
             );
         end
