@@ -44,7 +44,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # adc_ch02 and adc_ch03 are inout because they carry the scan outputs. The chip drives them only in shift mode, so
 # in functional mode they carry only the 1 pF of trace to the ADC.
 [[timing.port]]
-name = "adc_ch0[23]*"
+name = ["adc_ch02*", "adc_ch03*"]
 load_ff = 1000
 
 # The board drives every pin through a drive-8 buffer and loads every output with 5 pF.
@@ -63,13 +63,13 @@ input_ns = [0, 10]
 output_ns = [0, 10]
 
 [[timing.port]]
-name = "adc_ch0[23]*"
+name = ["adc_ch02*", "adc_ch03*"]
 modes = ["shift"]
 output_ns = [0, 16]
 
 # The scan-out pads drive only in test mode, so in functional mode the ADC pins have no output timing.
 [[timing.port]]
-name = "adc_ch0[23]*"
+name = ["adc_ch02*", "adc_ch03*"]
 modes = ["func"]
 output_ns = [0, 0]
 
