@@ -17,6 +17,30 @@ foreach name {IOVDD IOVSS} {
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ROWS UNDER BLOCKAGES
+# The rows that reach under the hard blockages of the mouths and channels hold no cells. They are taken out here
+# and put back after pdngen by the grid checks, so that they get no rails. Rails there, with their via stacks up to
+# TopMetal1, took half the upright tracks in the channels.
+set ::blocked_rows {}
+set block [ord::get_db_block]
+set hard_blockages [lmap blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} continue
+    $blockage getBBox
+}]
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    foreach box $hard_blockages {
+        if {[$bounds xMin] < [$box xMax] && [$bounds xMax] > [$box xMin] &&
+            [$bounds yMin] < [$box yMax] && [$bounds yMax] > [$box yMin]} {
+            lappend ::blocked_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+                [$row getSiteCount] [$row getSpacing]]
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
+puts "pdn: [llength $::blocked_rows] rows under blockages taken out for pdngen"
+
 # TOPMETAL1 STRAPS
 # Where a TopMetal1 strap crosses the rows, via stacks down to Metal1 stand at every row and take most upright
 # tracks. The straps are therefore spaced so that the two channels beside the north and south pairs lie halfway

@@ -1,5 +1,12 @@
 source $::env(LUMI_ROOT)/flow/common/checks.tcl
 
+# ROWS UNDER BLOCKAGES
+foreach row $::blocked_rows {
+    lassign $row name site x y orient count spacing
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient HORIZONTAL $count $spacing
+}
+puts "pdn: [llength $::blocked_rows] rows under blockages put back without rails"
+
 # SUPPLY VIAS
 # Every SRAM supply pin and every partition strap must take vias from the grid.
 check_sram_vias $::env(TOP_SRAM)
