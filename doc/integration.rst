@@ -206,6 +206,15 @@ top's registers and then through the partition's own chain ``i mod 2`` to pin ``
 - The top balances its eight segments so that the eight chains are of about equal length.
 - No segment ends on the first stage of a synchronizer.
 
+Each flow writes the order of its chains when it stitches them, after the first global placement:
+``build/lumi_quad/results/scan_chains.txt`` for the partition's two chains and
+``build/lumi_top/results/scan_chains.txt`` for the top's eight segments. A chain is listed as a line ``chain N``, a
+line ``in`` with its scan input, one line per flop in shift order (``flop``, or ``hop`` for a hop flop, with the
+instance name as the routed netlist spells it) and a line ``out`` with its scan output. A top segment starts at its
+scan-in pin and ends at the partition pin it enters (``u_quad0/scan_in[0]``), where the partition's list for that
+chain goes on. Later stages resize the flops and buffer the chains but keep the flops' names, and the scan shift
+simulation checks both lists against the routed netlists.
+
 Pad ring
 --------
 

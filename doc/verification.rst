@@ -72,6 +72,44 @@ clear by the level of the reset.
 Figures of the sustained run: 400 crossings per 1,000 core cycles and no lost sample. The partition bench measures a
 summary latency of 7 cycles.
 
+Scan shift simulation
+---------------------
+
+``make scan-sim-quad`` and ``make scan-sim-top`` shift the routed netlist in the four-state simulator with
+``scan_en``, ``test_mode`` and ``rst_n`` high and every clock pin pulsed as one shift clock. Each chain is fed a
+maximal-length 16-bit sequence, and its scan output must repeat the input after the chain's length in the netlist
+(for the partition, also the length that the flow reported after routing). Every flop is then compared with the chain
+order that the flow wrote at stitching (Glauconite-LUMI integration, section Scan chains). At the top, a chain is its
+top segment from the top's list followed by the partition chain from the partition's list. Each flop is read by its
+instance name at 2 ns and at 20 ns of the 40 ns shift cycle in the last 16 cycles, and must hold the bit that its
+place in the list gives it. That bit's delay follows the clock edges on which the flops before it shift, so the
+negative-edge flops at the head of a chain and the falling-edge hop flop are expected where they really shift. With
+both reads no two flops expect the same bits, so a flop out of place is named. The order traced through the netlist
+must also equal the list. The check must fail on each of these bad netlists, copied from the routed ones at test
+time (``make test-scan-sim-check`` for the partition, in CI, and ``make test-scan-sim-check-top`` for the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change to chain 0
+     - expected failure
+   * - ``scan_cut``
+     - partition, scan input of the 700th flop from the end opened
+     - unknown bits at the output, the trace breaks
+   * - ``scan_swap``
+     - partition, scan inputs of the 200th and 400th flops from the end swapped
+     - 200 flops short of the flow's length
+   * - ``scan_order``
+     - partition, the 250th and 260th flops from the end exchanged in place
+     - exactly those two flops named, the order differs from the list in two places, the flush and the lengths pass
+   * - ``scan_top_cut``
+     - top segment, scan input of the 300th flop from the end opened
+     - no delay at which the output repeats the input, the trace breaks
+   * - ``scan_top_order``
+     - top segment, the 100th and 110th flops from the end exchanged in place
+     - exactly those two flops named, the order differs from the list in two places, the flush passes
+
 Mutants and coverage
 --------------------
 
@@ -116,9 +154,6 @@ Not tested
 - The period-number wrap at 65,535 periods.
 - The ready-low arms of the bus handshakes inside the chip, because the bridge is always ready.
 - ``rst_n`` with ``adc_clk`` stopped.
-- Functional operation in test mode; scan shift has its own simulation (``make scan-sim-quad``,
-  ``make scan-sim-top``), which flushes every chain of the routed partition and of the routed top. The top's
-  segments have no length reported by the flow to compare with, so a swap of two scan inputs inside a top segment
-  would pass both the trace and the simulation; only a cut chain is caught there.
+- Functional operation in test mode. Scan shift has its own simulation (section Scan shift simulation).
 - The model answers the unused top registers ``0x38`` and ``0x3C`` with ``SLVERR`` where the interface and the RTL
   give ``DECERR``. No check depends on it.

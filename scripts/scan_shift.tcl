@@ -2,8 +2,8 @@
 
 proc usage {} {
     puts stderr "usage: scan_shift.tcl -top MODULE -netlist FILE.v ... -lib LIBERTY ... -model FILE.v ...\
--chain IN:OUT ... -clock PORT ... -bench TESTBENCH.sv \[-hold PORT=VALUE ...\] \[-chain_report MODULE=LOG ...\]\
-\[-margin CYCLES\] -timeout SECONDS -out DIR -- SIMULATOR COMMAND"
+-chain IN:OUT ... -clock PORT ... -order MODULE=LIST ... -bench TESTBENCH.sv \[-hold PORT=VALUE ...\]\
+\[-chain_report MODULE=LOG ...\] \[-margin CYCLES\] -timeout SECONDS -out DIR -- SIMULATOR COMMAND"
     exit 2
 }
 
@@ -21,6 +21,7 @@ set chains {}
 set clocks {}
 set holds {}
 set chain_reports {}
+set orders {}
 set bench ""
 set margin 256
 set seconds ""
@@ -36,6 +37,7 @@ while {[llength $argv]} {
         -clock {set argv [lassign $argv value]; lappend clocks $value}
         -hold {set argv [lassign $argv value]; lappend holds $value}
         -chain_report {set argv [lassign $argv value]; lappend chain_reports $value}
+        -order {set argv [lassign $argv value]; lappend orders $value}
         -bench {set argv [lassign $argv bench]}
         -margin {set argv [lassign $argv margin]}
         -timeout {set argv [lassign $argv seconds]}
@@ -46,7 +48,7 @@ while {[llength $argv]} {
 }
 set command $argv
 if {$top eq "" || $out eq "" || $bench eq "" || ![llength $netlists] || ![llength $libraries] || ![llength $chains]
-        || ![llength $clocks] || ![llength $command]} {
+        || ![llength $clocks] || ![llength $orders] || ![llength $command]} {
     usage
 }
 if {![string is integer -strict $margin] || $margin < 32 || ![string is integer -strict $seconds]} usage
@@ -677,8 +679,8 @@ proc flop_outputs {module instance inverted} {
     return $seeds
 }
 
-# Result: status (through, dead or fault), the flops as {path clock_port clock_inversion scan|plain}, the port
-# that ends the chain, the chain's inversion and the fault.
+# Result: status (through, dead or fault), the flops as {path clock_port clock_inversion scan|plain
+# data_inversion}, the port that ends the chain, the chain's inversion and the fault.
 set module_chains [dict create]
 proc trace_chain {module start_port target} {
     global modules cells module_chains
@@ -707,7 +709,7 @@ proc trace_chain {module start_port target} {
                 set result $clock
                 break
             }
-            lappend flops [list $instance {*}[lrange $clock 1 2] scan]
+            lappend flops [list $instance {*}[lrange $clock 1 2] scan $inverted]
             set seeds [flop_outputs $module $instance $inverted]
             set last $instance
             continue
@@ -735,7 +737,7 @@ proc trace_chain {module start_port target} {
             dict set visited $instance/$pin_bit 1
             lassign $inner status inner_flops end_port inner_inverted inner_fault
             foreach flop $inner_flops {
-                lassign $flop path port clock_inverted kind
+                lassign $flop path port clock_inverted kind data_inverted
                 set net [pin_net $module $instance $port]
                 if {$net eq ""} {
                     set result [list fault "$instance/$port is open on a clock path"]
@@ -747,7 +749,8 @@ proc trace_chain {module start_port target} {
                     break
                 }
                 lassign $source source_kind source_port source_inverted
-                lappend flops [list "$instance/$path" $source_port [expr {$clock_inverted ^ $source_inverted}] $kind]
+                lappend flops [list "$instance/$path" $source_port [expr {$clock_inverted ^ $source_inverted}] $kind \
+                    [expr {$data_inverted ^ $inverted}]]
             }
             if {$result ne ""} break
             if {$status eq "fault"} {
@@ -783,7 +786,7 @@ proc trace_chain {module start_port target} {
                 break
             }
             dict set visited $instance 1
-            lappend flops [list $instance {*}[lrange $clock 1 2] plain]
+            lappend flops [list $instance {*}[lrange $clock 1 2] plain $inverted]
             set seeds [flop_outputs $module $instance $inverted]
             set last $instance
         } elseif {[llength $ports] > 1} {
@@ -824,15 +827,23 @@ proc scan_flop_count {module} {
     return $count
 }
 
-# Shift cycles from scan input to scan output. Within a 40 ns cycle the bench drives the scan inputs at 5 ns,
-# raises the clocks at 10 ns and lowers them at 30 ns, and samples the scan outputs at 2 ns of the next cycles;
-# in eighths of a cycle that is 1, 2, 6 and 0.
-proc shift_cycles {edges} {
+# Times at which the flops of a chain take the bit driven in the first cycle, and the shift cycles from scan input
+# to scan output. Within a 40 ns cycle the bench drives the scan inputs at 5 ns, raises the clocks at 10 ns and
+# lowers them at 30 ns, and samples the scan outputs at 2 ns of the next cycles; in eighths of a cycle that is 1, 2,
+# 6 and 0.
+proc capture_times {edges} {
     set time 1
+    set times {}
     foreach edge $edges {
         set phase [expr {$edge eq "fall" ? 6 : 2}]
         set time [expr {($time - $phase) / 8 * 8 + 8 + $phase}]
+        lappend times $time
     }
+    return $times
+}
+
+proc shift_cycles {edges} {
+    set time [lindex [concat 1 [capture_times $edges]] end]
     return [expr {$time / 8 + 1}]
 }
 
@@ -842,6 +853,7 @@ set faults {}
 set report_lines {}
 set index 0
 set traced {}
+set traced_flops {}
 foreach chain $chains {
     if {![regexp {^([^:]+):([^:]+)$} $chain -> input output]} {
         fail_to_run "chain $chain is not IN:OUT"
@@ -872,6 +884,7 @@ foreach chain $chains {
         lappend faults "chain $index $fault"
     }
     lappend report_lines $line
+    lappend traced_flops $flops
     lappend traced [list $input $output $status [llength $flops] $inverted $cycles \
         [llength [lsearch -all -exact -index 3 $flops scan]]]
     incr index
@@ -950,6 +963,238 @@ foreach entry $traced {
     incr index
 }
 
+# CHAIN ORDER
+# The layout flow lists each chain of a module as its scan input, its flops in shift order and its scan output.
+# A chain whose output is the scan input of a module instance goes on with that module's list.
+proc netlist_name {name} {
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
+        return $name
+    }
+    return "\\$name"
+}
+
+set order_lists [dict create]
+foreach entry $orders {
+    if {![regexp {^([^=]+)=(.+)$} $entry -> module path]} usage
+    if {![dict exists $modules $module]} {
+        fail_to_run "no module $module for the chain order $path"
+    }
+    set chain ""
+    set number 0
+    foreach line [split [read_text $path] "\n"] {
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(chain|in|flop|hop|out) (\S+)$} $line -> word value]} {
+            fail_to_run "$path:$number: unread line '$line'"
+        }
+        if {$chain eq ""} {
+            set allowed chain
+        } elseif {[llength $chain] == 1} {
+            set allowed in
+        } else {
+            set allowed {flop hop out}
+        }
+        if {$word ni $allowed} {
+            fail_to_run "$path:$number: '$line' where [join $allowed { or }] was due"
+        }
+        switch -- $word {
+            chain {set chain [list $value]}
+            in {lappend chain $value {}}
+            flop - hop {lset chain 2 [concat [lindex $chain 2] [list [list $word $value]]]}
+            out {
+                lassign $chain chain_number input flops
+                if {[dict exists $order_lists $module $input]} {
+                    fail_to_run "$path lists two chains from $input"
+                }
+                dict set order_lists $module $input [list $chain_number $flops $value]
+                set chain ""
+            }
+        }
+    }
+    if {$chain ne ""} {
+        fail_to_run "$path ends inside chain [lindex $chain 0]"
+    }
+    if {![dict exists $order_lists $module]} {
+        fail_to_run "$path lists no chain"
+    }
+}
+if {![dict exists $order_lists $top]} {
+    fail_to_run "no chain order for $top"
+}
+
+# Instance path below a module as {module instance}, or empty where the netlist has no such instance
+proc find_instance {module path} {
+    global modules
+    if {[dict exists $modules $module instances $path]} {
+        return [list $module $path]
+    }
+    if {[regexp {^([^/]+)/(.+)$} $path -> instance rest] && [dict exists $modules $module instances $instance]} {
+        set master [dict get $modules $module instances $instance]
+        if {[dict exists $modules $master]} {
+            return [find_instance $master $rest]
+        }
+    }
+    return {}
+}
+
+# Clock port and inversion of a flop at an instance path
+proc path_clock {module path} {
+    global modules cells
+    if {![dict exists $modules $module instances $path] && [regexp {^([^/]+)/(.+)$} $path -> instance rest]} {
+        set master [dict get $modules $module instances $instance]
+        connect_module $master
+        set inner [path_clock $master $rest]
+        if {[lindex $inner 0] eq "fault"} {
+            return $inner
+        }
+        set net [pin_net $module $instance [lindex $inner 1]]
+        if {$net eq ""} {
+            return [list fault "$instance/[lindex $inner 1] is open on a clock path"]
+        }
+        set source [clock_source $module $net]
+        if {[lindex $source 0] eq "fault"} {
+            return $source
+        }
+        return [list port [lindex $source 1] [expr {[lindex $source 2] ^ [lindex $inner 2]}]]
+    }
+    set master [dict get $modules $module instances $path]
+    if {![dict exists $cells $master] || [dict get $cells $master kind] ne "flop"} {
+        return [list fault "$path is a $master, not a flop"]
+    }
+    return [flop_clock $module $path]
+}
+
+# Output pin of a flop cell that carries its state, and whether it inverts
+proc state_pin {master} {
+    global cells
+    lassign [dict get $cells $master state_names] true_name false_name
+    foreach inverting {0 1} {
+        dict for {pin function} [dict get $cells $master functions] {
+            if {[dict get $cells $master pins $pin] ne "output"} continue
+            set variable [single_variable $function]
+            if {$variable in [list [list $true_name $inverting] [list $false_name [expr {!$inverting}]]]} {
+                return [list $pin $inverting]
+            }
+        }
+    }
+    return {}
+}
+
+proc reference {path} {
+    set parts {}
+    foreach part [split $path /] {
+        lappend parts [expr {[string index $part 0] eq "\\" ? "$part " : $part}]
+    }
+    return [join $parts .]
+}
+
+# Every flop of every chain, in list order, with the cycles from a bit's entry to the reads at 2 ns and at 20 ns,
+# its inversion and the hierarchical reference to its state
+set probes {}
+set index 0
+foreach chain $chains entry $traced flops $traced_flops {
+    lassign $entry input output
+    set module $top
+    set port $input
+    set prefix ""
+    set shown ""
+    set listed {}
+    while {1} {
+        if {![dict exists $order_lists $module $port]} {
+            fail_to_run "the chain order of $module has no chain from $port"
+        }
+        lassign [dict get $order_lists $module $port] number members end
+        foreach member $members {
+            lassign $member kind name
+            lappend listed [list "$prefix[netlist_name $name]" "$shown$name"]
+        }
+        if {![regexp {^(.+)/([^/]+)$} $end -> listed_instance pin]} break
+        set instance [netlist_name $listed_instance]
+        if {![dict exists $modules $module instances $instance]} {
+            fail_to_run "the chain order of $module ends at $end, which is not a pin of an instance"
+        }
+        set module [dict get $modules $module instances $instance]
+        if {![dict exists $order_lists $module]} {
+            fail_to_run "chain $number of the order enters $instance, but $module has no chain order"
+        }
+        set port $pin
+        append prefix "$instance/"
+        append shown "$listed_instance/"
+    }
+    if {$prefix eq "" && $end ne $output} {
+        lappend faults "chain $index: the list ends at $end, the chain at $output"
+    }
+
+    # The netlist's order against the list's
+    set traced_paths [lmap flop $flops {lindex $flop 0}]
+    set listed_paths [lmap item $listed {lindex $item 0}]
+    set differences {}
+    for {set position 0} {$position < max([llength $traced_paths], [llength $listed_paths])} {incr position} {
+        if {[lindex $traced_paths $position] ne [lindex $listed_paths $position]} {
+            lappend differences $position
+        }
+    }
+    lappend report_lines "chain $index: [llength $listed] flops listed, [llength $differences] places differ\
+        from the netlist"
+    if {[llength $differences]} {
+        set first [lindex $differences 0]
+        lappend faults "chain $index order differs from the list at [llength $differences] places, first at\
+            position [expr {$first + 1}]: the netlist has [lindex $traced_paths $first], the list\
+            [lindex $listed_paths $first]"
+    }
+
+    # Expected state of each listed flop
+    set data_inversions [dict create]
+    foreach flop $flops {
+        dict set data_inversions [lindex $flop 0] [lindex $flop 4]
+    }
+    set edges {}
+    set found {}
+    foreach item $listed {
+        lassign $item path name
+        set location [find_instance $top $path]
+        set edge rise
+        if {![llength $location]} {
+            lappend faults "chain $index: the listed flop $name is not in the netlist"
+        } else {
+            set clock [path_clock $top $path]
+            if {[lindex $clock 0] eq "fault"} {
+                lappend faults "chain $index: $name: [lindex $clock 1]"
+                set location {}
+            } else {
+                if {[lindex $clock 1] ni $clocks} {
+                    lappend faults "chain $index: the listed flop $name is clocked from [lindex $clock 1]"
+                }
+                set edge [expr {[lindex $clock 2] ? "fall" : "rise"}]
+            }
+        }
+        lappend edges $edge
+        lappend found $location
+    }
+    set position 0
+    foreach item $listed time [capture_times $edges] location $found {
+        lassign $item path name
+        set probe "1'bx"
+        if {[llength $location]} {
+            lassign $location module instance
+            set master [dict get $modules $module instances $instance]
+            set pin [state_pin $master]
+            if {![llength $pin]} {
+                fail_to_run "no output pin of $master carries its state"
+            }
+            set probe "[expr {[lindex $pin 1] ? "~" : ""}]dut.[reference $path].[lindex $pin 0]"
+        }
+        set inverted 0
+        if {[dict exists $data_inversions $path]} {
+            set inverted [dict get $data_inversions $path]
+        }
+        incr position
+        lappend probes [list $index $position $name [expr {($time + 7) / 8}] [expr {($time + 3) / 8}] $inverted \
+            $probe]
+    }
+    incr index
+}
+
 set handle [open [file join $out scan_shift.rpt] w]
 puts $handle [join $report_lines "\n"]
 close $handle
@@ -979,7 +1224,7 @@ foreach name $clocks {
 }
 
 set chain_count [llength $chains]
-set cycles [expr {[tcl::mathfunc::max 0 {*}$expected] + $margin}]
+set cycles [expr {[tcl::mathfunc::max 0 {*}$expected {*}[lmap probe $probes {lindex $probe 3}]] + $margin}]
 set names {}
 foreach chain $chains {
     lappend names "\"[string map {: { -> }} $chain]\""
@@ -991,11 +1236,27 @@ lappend lines "  localparam int COMPARED = $margin;"
 lappend lines "  localparam int EXPECTED \[CHAINS\] = '{[join $expected {, }]};"
 lappend lines "  localparam bit INVERTED \[CHAINS\] = '{[join $inversions {, }]};"
 lappend lines "  localparam string NAMES \[CHAINS\] = '{[join $names {, }]};"
+lappend lines "  localparam int FLOPS = [llength $probes];"
+
+proc array_values {values per_line} {
+    set rows {}
+    for {set first 0} {$first < [llength $values]} {incr first $per_line} {
+        lappend rows "    [join [lrange $values $first [expr {$first + $per_line - 1}]] {, }]"
+    }
+    return [join $rows ",\n"]
+}
+
+foreach {type name field} {int FLOP_CHAIN 0 int FLOP_POSITION 1 int EARLY_LAG 3 int LATE_LAG 4 bit FLOP_INVERTED 5} {
+    set values [lmap probe $probes {lindex $probe $field}]
+    lappend lines "  localparam $type $name \[FLOPS\] = '{" "[array_values $values 32]};"
+}
+set quoted [lmap probe $probes {string cat \" [string map {\\ \\\\ \" \\\"} [lindex $probe 2]] \"}]
+lappend lines "  localparam string FLOP_NAMES \[FLOPS\] = '{" "[array_values $quoted 1]};"
 lappend lines "endpackage" ""
 
 set last [expr {$chain_count - 1}]
 lappend lines "module scan_shift_harness (" "  input  wire clock," "  input  wire \[$last:0\] chain_in," \
-    "  output wire \[$last:0\] chain_out" ");" ""
+    "  output wire \[$last:0\] chain_out," "  output wire \[[expr {[llength $probes] - 1}]:0\] flop_state" ");" ""
 set driven [dict create]
 dict for {name range} [dict get $modules $top port_names] {
     set direction [dict get $modules $top directions [lindex [range_bits $name $range] 0]]
@@ -1032,7 +1293,13 @@ set connections {}
 dict for {name range} [dict get $modules $top port_names] {
     lappend connections "    .$name ($name)"
 }
-lappend lines "" "  $top dut (" [join $connections ",\n"] "  );" "" "endmodule"
+lappend lines "" "  $top dut (" [join $connections ",\n"] "  );" ""
+set bit 0
+foreach probe $probes {
+    lappend lines "  assign flop_state\[$bit\] = [lindex $probe 6];"
+    incr bit
+}
+lappend lines "" "endmodule"
 
 set harness [file join $out scan_shift_harness.sv]
 set handle [open $harness w]
@@ -1061,8 +1328,8 @@ foreach line [split $output "\n"] {
         puts $line
     }
 }
-puts [format "SCAN SIMULATION %.1f s for %d cycles of %d chains" \
-    [expr {([clock milliseconds] - $simulated) / 1000.0}] $cycles $chain_count]
+puts [format "SCAN SIMULATION %.1f s for %d cycles of %d chains, %d flops read" \
+    [expr {([clock milliseconds] - $simulated) / 1000.0}] $cycles $chain_count [llength $probes]]
 
 # VERDICT
 foreach fault $faults {

@@ -243,3 +243,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts [format "scan_stitch: %d flops in %d chains, %d falling-edge, bands %.1f um, %.0f um between flops" \
     $flop_count $chains $falling_count $band_width $total_length]
+
+# CHAIN ORDER
+# Names are written as the routed netlist spells them, without the database's escapes.
+set order [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    puts $order "chain $chain"
+    puts $order "in [[lindex $chain_inputs $chain] getName]"
+    foreach flop [lindex $paths $chain] {
+        puts $order "flop [regsub -all {\\(.)} [[lindex $flop 0] getName] {\1}]"
+    }
+    puts $order "out [[lindex $chain_outputs $chain] getName]"
+}
+close $order

@@ -266,11 +266,27 @@ proc end_clear_of_synchronizers {path} {
     return $path
 }
 
+# Top port behind the pad that drives a net, or else the driving pin
+proc scan_source {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach pad_pin [[$iterm getInst] getITerms] {
+            set pad_net [$pad_pin getNet]
+            if {$pad_net ne "NULL" && [$pad_net getSigType] eq "SIGNAL" && [llength [$pad_net getBTerms]]} {
+                return [[lindex [$pad_net getBTerms] 0] getName]
+            }
+        }
+        return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [$net getName]
+}
+
 # HOP FLOPS AND STITCH
 set hop_master [$db findMaster sg13g2_dfrbpq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set total_length 0.0
 set hop_count 0
+set order_lines {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set tree [lindex $leads $chain]
     set lead [lindex $members $chain]
@@ -315,6 +331,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set previous [$pin getNet]
+    lappend order_lines "chain $chain" "in [scan_source $previous]"
     $pin disconnect
     set length 0.0
     set last_point {}
@@ -323,6 +340,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach flop $path {
         incr position
         set inst [lindex $flop 0]
+        lappend order_lines "flop [regsub -all {\\(.)} [$inst getName] {\1}]"
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
         $scan_input connect $previous
@@ -345,6 +363,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             }
             incr hop_count
             set hop_name "scan_hop_$chain"
+            lappend order_lines "hop $hop_name"
             set hop [odb::dbInst_create $block $hop_master $hop_name]
             set tie [odb::dbInst_create $block $tie_master "${hop_name}_tie"]
             set reset [odb::dbNet_create $block "${hop_name}_reset"]
@@ -362,6 +381,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
     $pin connect $previous
+    lappend order_lines "out [[$pin getInst] getName]/[[$pin getMTerm] getName]"
 
     set counts [dict create]
     foreach flop $path {
@@ -383,3 +403,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts [format "scan_stitch: %d flops in %d chains, %d hop flops, %.0f um between flops" \
     $flop_count $chains $hop_count $total_length]
+
+# CHAIN ORDER
+# Names are written as the routed netlist spells them, without the database's escapes.
+set order [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+puts $order [join $order_lines "\n"]
+close $order

@@ -62,9 +62,9 @@ proc write_case {path edits} {
 }
 
 # CASES
-# One copy opens the scan input of the 700th flop from the end of chain 0. The other swaps the scan inputs of its
+# One copy opens the scan input of the 700th flop from the end of chain 0. Another swaps the scan inputs of its
 # 200th and 400th flops from the end, which shortens the chain by 200 flops and closes the flops between them
-# into a ring.
+# into a ring. The third exchanges the places of its 250th and 260th flops from the end, which keeps its length.
 set cut [lindex $chain 699]
 lassign [dict get $scan_inputs $cut] net first last
 write_case [file join $folder scan_cut.v] [list [list $first $last ".SCD()"]]
@@ -77,3 +77,17 @@ lassign [dict get $scan_inputs $far] far_net far_first far_last
 write_case [file join $folder scan_swap.v] [list [list $near_first $near_last ".SCD($far_net )"] \
     [list $far_first $far_last ".SCD($near_net )"]]
 puts "scan_swap.v: scan inputs of $near and $far swapped"
+
+# Each of the two flops takes the other's scan input, and the flop after each takes the other's output.
+set near [lindex $chain 249]
+set far [lindex $chain 259]
+set edits {}
+foreach target {249 259 248 258} source {259 249 258 248} {
+    lassign [dict get $scan_inputs [lindex $chain $target]] net first last
+    lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $chain $source]] 0] )"]
+}
+write_case [file join $folder scan_order.v] $edits
+set handle [open [file join $folder scan_order.flops] w]
+puts $handle [join [lmap flop [list $near $far] {string trimleft $flop \\}] "\n"]
+close $handle
+puts "scan_order.v: $near and $far exchanged"

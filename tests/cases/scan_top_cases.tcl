@@ -27,7 +27,7 @@ foreach range [regexp -all -indices -inline {(?w)^\s*sg13g2_[a-z0-9_]+\s+(?:\\\S
     if {[dict exists $pins SCD] && [dict exists $pins Q]} {
         dict set drivers [dict get $pins Q] [list flop $instance [dict get $pins SCD]]
         regexp -indices {\.SCD\s*\(\s*(?:\\\S+|[^\s()]+)\s*\)} $statement scan_range
-        dict set scan_inputs $instance [list [expr {[lindex $range 0] + [lindex $scan_range 0]}] \
+        dict set scan_inputs $instance [list [dict get $pins SCD] [expr {[lindex $range 0] + [lindex $scan_range 0]}] \
             [expr {[lindex $range 0] + [lindex $scan_range 1]}]]
     } elseif {[regexp {^sg13g2_dfrbpq?_\d+$} $master] && [dict exists $pins Q]} {
         dict set drivers [dict get $pins Q] [list hop $instance [dict get $pins D]]
@@ -57,11 +57,32 @@ if {[llength $segment] < 400} {
     exit 2
 }
 
-# CASE
-# One copy opens the scan input of the 300th flop from the end of the top segment of chain 0.
+# CASES
+# One copy opens the scan input of the 300th flop from the end of the top segment of chain 0. The other exchanges
+# the places of its 100th and 110th flops from the end, which keeps the segment's length: each of the two takes the
+# other's scan input, and the flop after each takes the other's output.
 set cut [lindex $segment 299]
-lassign [dict get $scan_inputs $cut] first last
+lassign [dict get $scan_inputs $cut] net first last
 set handle [open [file join $folder scan_top_cut.v] w]
 puts -nonewline $handle [string replace $text $first $last ".SCD()"]
 close $handle
 puts "scan_top_cut.v: scan input of $cut opened, [llength $segment] flops in the top segment of chain 0"
+
+set near [lindex $segment 99]
+set far [lindex $segment 109]
+set edits {}
+foreach target {99 109 98 108} source {109 99 108 98} {
+    lassign [dict get $scan_inputs [lindex $segment $target]] net first last
+    lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $segment $source]] 0] )"]
+}
+set copy $text
+foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    set copy [string replace $copy {*}$edit]
+}
+set handle [open [file join $folder scan_top_order.v] w]
+puts -nonewline $handle $copy
+close $handle
+set handle [open [file join $folder scan_top_order.flops] w]
+puts $handle [join [lmap flop [list $near $far] {string trimleft $flop \\}] "\n"]
+close $handle
+puts "scan_top_order.v: $near and $far exchanged"
