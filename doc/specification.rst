@@ -163,7 +163,8 @@ pair on TopMetal1. At the centre it branches to:
 
 The partition's timing view gives the insertion delay from its clock pin to its registers (about 1 ns at slow as a
 first figure). The top's tree reaches each partition clock pin that much earlier than its own registers, at every
-corner, so that the registers on both sides of a partition port are clocked together.
+corner, so that the registers on both sides of a partition port are clocked together. The four partition clock
+pins are reached within 0.1 ns of each other at the slow corner.
 
 ``clk_axi`` is ``clk_core`` through one ``lumi_clock_gate`` at the centre, enabled by the ``axi_phase`` register. It
 clocks only the bus side of the SPI bridge and the interconnect, which are placed beside the gate, so its tree is

@@ -42,4 +42,19 @@ if {$::env(CASE) eq "tm2"} {
     return
 }
 
+# LATE PARTITION CLOCK
+# Two drive-4 clock buffers go ahead of u_quad1's clock pin, about 0.25 ns at the slow corner.
+if {$::env(CASE) eq "late_partition_clock"} {
+    foreach lib $::env(CASE_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(CASE_INPUT)
+    foreach count {1 2} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_quad1/clk_core] -buffer_name late_clock \
+            -net_name late_clock
+    }
+    write_db $::env(CASE_OUTPUT)
+    exit
+}
+
 error "bad_cases: unknown case $::env(CASE)"

@@ -77,6 +77,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
     -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
     -buf_list "$(CTS_BUF_LIST)" -max_skew $(CTS_MAX_SKEW) -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# The clk_core trunk is placed ahead of the tree builder, which then builds only below its ends.
+export PRE_CTS_TCL = $(LUMI_ROOT)/flow/lumi_top/clock_trunk.tcl
 export TOP_CONSTRAINTS = $(LUMI_ROOT)/constraints/lumi_top.sdc
 export POST_CTS_TCL = $(LUMI_ROOT)/flow/lumi_top/cts.tcl
 # Hold repair keeps 0.05 ns in hand at the flops, 0.1 ns at the SRAM inputs, whose hold times are long, and

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(LUMI_ROOT)/flow/lumi_top/trunk_balance.tcl
 
 # SRAM HOLD
 # The SRAMs ask for long hold times at their inputs at the fast corner, and the estimate before routing reads short

@@ -110,7 +110,7 @@ placed-top: place-top
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-top
 cts-top: placed-top
-	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,cts.tcl pin_repair.tcl clock_sources.tcl fence_followers.tcl))
+	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,clock_trunk.tcl cts.tcl trunk_balance.tcl pin_repair.tcl clock_sources.tcl fence_followers.tcl))
 	@$(STAGE) $(TOP_STAMPS)/4_cts $(TOP_RESULTS)/4_cts.odb -- $(TOP_STAMPS)/4_1_cts -- $(TOP_ORFS) do-4_cts
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long
@@ -155,6 +155,35 @@ test-checks-top: floorplan-top
 	! CASE=tm2 CASE_INPUT=$(TOP_RESULTS)/2_4_floorplan_pdn.odb $(PNR_RUN) $(TOP_BAD_CASE) > $(TOP_CASES)/tm2_bad.log 2>&1
 	grep -q 'apart over 100.0 um' $(TOP_CASES)/tm2_bad.log
 	@echo "test-checks-top: every check failed on its bad case"
+
+# CLOCK REPORT
+# The clk_core tree at the slow corner with the partition's timing view, from the routed layout or, with
+# TOP_CLOCK_STAGE=4_1_cts, from the tree step. The partition clock pins may lie 0.1 ns apart at most, as the
+# specification's section Clock trees states.
+TOP_CLOCK_STAGE ?= 6_final
+TOP_CLOCK_LIBS = $(KIT_LIB_SLOW) $(KIT_IO_LIB_SLOW) $(TOP_SRAM_LIB_SLOW) $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib
+TOP_CLOCK_REPORT = REPORT_LIBS="$(TOP_CLOCK_LIBS)" REPORT_SDC=$(TOP_SDC) \
+    REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    REPORT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+    REPORT_CLOCK=clk_core REPORT_PARTITION=lumi_quad REPORT_SPREAD=0.1 $(PNR_RUN) $(LUMI_ROOT)/scripts/clock_report.tcl
+
+.PHONY: clock-report-top
+clock-report-top:
+	mkdir -p $(TOP_REPORTS)
+	REPORT_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb REPORT_FILE=$(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt \
+	    $(TOP_CLOCK_REPORT) > $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log 2>&1 || { grep '^CLOCK' $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log; exit 1; }
+	grep '^CLOCK' $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log
+
+# The report must fail with status 1, not 2, on the tree step's layout with one partition clock pin delayed.
+.PHONY: test-clock-report-top
+test-clock-report-top: cts-top
+	mkdir -p $(TOP_CASES)
+	CASE=late_partition_clock CASE_LIBS="$(TOP_CLOCK_LIBS)" CASE_INPUT=$(TOP_RESULTS)/4_1_cts.odb \
+	    CASE_OUTPUT=$(TOP_CASES)/late_partition_clock.odb $(PNR_RUN) $(TOP_BAD_CASE) > $(TOP_CASES)/late_partition_clock.log 2>&1
+	status=0; REPORT_DB=$(TOP_CASES)/late_partition_clock.odb REPORT_FILE=$(TOP_CASES)/late_partition_clock.rpt \
+	    $(TOP_CLOCK_REPORT) > $(TOP_CASES)/late_partition_clock_report.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^FAIL partition clock pins spread' $(TOP_CASES)/late_partition_clock.rpt
+	@echo "test-clock-report-top: the clock report failed on its bad case"
 
 .PHONY: clean-top
 clean-top:
