@@ -97,6 +97,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/grt_fences.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# After detailed routing, drivers that the extracted wires put over a Liberty limit are repaired and their nets
+# routed again.
+export POST_DETAIL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/route_eco.tcl
+export TOP_RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export TOP_ECO_CAP_MARGIN = 11
+export TOP_ECO_HOLD_MARGIN = 0.05
 
 # Decap cells break the kit's M1.b beside some cells, so the rows are filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -121,7 +121,7 @@ grt-top: cts-top
 
 .PHONY: route-top
 route-top: grt-top
-	$(call top_step,5_2_route,5_1_grt,)
+	$(call top_step,5_2_route,5_1_grt,$(LUMI_ROOT)/flow/lumi_top/route_eco.tcl)
 	$(call top_step,5_3_fillcell,5_2_route,)
 	@$(STAGE) $(TOP_STAMPS)/5_route $(TOP_RESULTS)/5_route.odb -- $(TOP_STAMPS)/5_3_fillcell -- \
 	    $(TOP_ORFS) do-5_route do-5_route.sdc
