@@ -28,7 +28,9 @@
       "+test=init +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=marker +seed=6",
       "+test=resets +seed=7",
-      "+test=tables +seed=8"
+      "+test=tables +seed=8",
+      "+test=testmode +seed=9",
+      "+test=adcstop +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,15 @@ cycles.
        random start state
    * - ``bus``
      - reset values, read-back, strobe and range refusals, map holes, refused writes that must leave the tables alone
+   * - ``preload``
+     - counts 3 short of a carry into bits 25, 26 and 31, or of the wrap at 2^32, written into both SRAMs, then six
+       increments of each, forwarded at 2-cycle spacing in buffer 0 and read from the SRAM at 3-cycle spacing in
+       buffer 1
+
+The ``preload`` run writes its counts into the kit's SRAM model through ``tb/lumi_quad_preload.sv``, a module
+bound into that model, because reaching 2^25 by increments alone would take about 67 million cycles. The design's
+bench keeps to the ports, so this run is listed in ``signoff/lumi_quad.toml`` as an extra bench, which sign-off
+runs for coverage and mutants but not on the netlists. Without the bound module the run fails.
 
 Chip bench
 ----------
@@ -51,7 +60,8 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
    * - ``link``
      - link resets at every FIFO pointer value and in mid-period, overflow, relock only at a new marker
    * - ``spi``
-     - the first frame 200 ns after reset, earlier frames, ``rst_n`` released inside frames, the register map
+     - the first frame 200 ns after reset, earlier frames, ``rst_n`` released inside frames, the register map,
+       reads and writes of the unused offsets ``0x38`` and ``0x3C``
    * - ``release``
      - releases with the period number, stale releases, forced clears with ``OVERRUN``, reads during a clear
    * - ``init``
@@ -62,6 +72,30 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
      - short resets in several phases, resets alone and together, ``rst_n`` stepped through bus transfers
    * - ``tables``
      - every phase-table entry of all 16 channels written and read back, alignment delays at 7
+   * - ``testmode``
+     - ``test_mode`` high and ``scan_en`` low from the start: ``rst_n`` alone resets the chip, the link comes up,
+       locks at a marker, and a 4-orbit period is compared with the model
+   * - ``adcstop``
+     - ``rst_n`` while ``adc_clk`` is stopped, 17 times, each one crossing later after the link started and with
+       a framing error in the crossing captured last, then reset and set-up with ``adc_clk`` stopped and the first
+       whole period after it starts
+
+In test mode the pads of ``adc_ch02`` and ``adc_ch03`` drive the scan outputs, so the ``testmode`` run releases
+them. Those two channels then carry the partition's scan outputs (low in the RTL, the last flop of a chain in the
+routed netlist), so their thresholds are set to 65,535, which no energy reaches at gain 1.0, and their histograms
+are not read. Test mode also blocks the ``spi_cs_n`` reset of the SPI shift logic, so a frame would run on from the
+one before. The host therefore lowers ``test_mode`` for 20 ns with ``spi_cs_n`` high before each frame. In that
+window every reset mux selects its synchronizer, whose output equals the pin reset once the chip is out of reset.
+
+At the pins ``DECERR`` and ``SLVERR`` look alike: both shift out zeros and set ``BUS_ERROR``. The ``spi`` run checks
+that for ``0x38`` and ``0x3C``, and it checks the code itself only in the model.
+
+The ``wrap`` run takes the period counter over 65,535. Reaching it by periods would take 131,070 orbits, so
+``tb/lumi_top_preload.sv``, bound into the sequence block, sets the counter to 65,534 after the lock, and the model
+takes the same count. The four periods that follow must read 65,534, 65,535, 1 and 2, each is released by its
+number, and a release of 0 after the wrap is stale. The run works on the RTL alone: the netlists and sign-off's
+mutated top are flat and have no sequence block, so it is not in the sign-off list. ``make check-period-wrap``
+runs it in the four-state simulator.
 
 In a two-state simulation an asynchronous clear acts only on its edge, so a reset that is low from the start
 clears nothing. The top bench therefore starts ``rst_n`` high and drops it at 0.1 ns, and after the first reset it
@@ -113,7 +147,10 @@ time (``make test-scan-sim-check`` for the partition, in CI, and ``make test-sca
 Mutants and coverage
 --------------------
 
-Sign-off's mutant and coverage checks pass on both levels (CI runs them on every landing).
+Sign-off's mutant and coverage checks pass on both levels. The figures below come from
+``signoff run signoff/lumi_quad.toml --only lock,design,bench,coverage,mutants --out build/so_quad_fn2`` and
+``signoff run signoff/lumi_top.toml --only lock,design,bench,coverage,mutants --out build/so_top_fn``. Coverage did
+not change with the new runs.
 
 .. list-table::
    :header-rows: 1
@@ -124,36 +161,53 @@ Sign-off's mutant and coverage checks pass on both levels (CI runs them on every
      - lines
      - branches
    * - ``lumi_quad``
-     - 29 of 30
+     - 30 of 30 (29 by the design's bench alone), three proved equivalent, one set aside
      - 20 of 20
      - 100%
-     - 96.5%
+     - 96.4%
    * - ``lumi_top``
-     - 28 of 30
+     - 30 of 30
      - 19 of 20, one proved equivalent
      - 99.5%
      - 98.0%
 
-Survivors that no port shows in a short run:
+Before these runs the top's mutant check did not build (``--out build/so_top_before``): the mutated top is a flat
+netlist without the pad ring's lint waivers, and ``tb/lumi_top_tb.vlt`` waived the pad drivers of every input but
+the ADC channel ports. A copy of the sources with only that waiver added (``--out build/so_top_before_vlt``) caught
+28 of 30 and 19 of 20 at the top, and the partition as it was (``--out build/so_quad_before``) 29 of 30 and 20 of
+20.
 
-- Bit 25 of a histogram count stuck at 0 needs 2^25 increments of one bin, about 67 million cycles.
-- ``u_adc_reset_sync`` stage 2 stuck at 1 in the top: the FIFO write side is also held by the read side's release
-  handshake, so a ``rst_n`` in mid-traffic still clears it.
-- The SPI request synchronizer's first stage without reset: the stale toggle makes two reads of ``ID`` that have no
-  side effect.
-- The pin-reset input of the write side's test-mode bypass stuck at 0: it holds the write side in reset only in
-  test mode, where no bench run operates the chip. A write side held in reset would hold the capture flops of
-  chains 4, 5 and 7 at 0 while shifting, which the scan shift simulation of the netlist would show, but no mutated
-  netlist has been simulated, so this survivor has no test yet.
+The new runs catch these former survivors:
+
+- Bit 25 of the incrementer in the partition's histogram, stuck at 0, by ``preload``. The preload run is an extra
+  bench, which sign-off leaves out at a release, so there this mutant still counts as a survivor.
+- ``u_adc_reset_sync`` stage 2 stuck at 1 in the top, by ``adcstop``. With ``adc_clk`` stopped no edge carries the
+  release handshake into the write side, so after ``rst_n`` it keeps its pointer and slots. The read side, whose
+  pointer synchronizers come out of reset at zero, releases it at once and pops its stale crossings, which gives
+  ``LINK_ERROR`` in every step of the run.
+- The pin-reset input of the write side's test-mode bypass stuck at 0, by ``testmode``: the write side stays in
+  reset, so the link never comes up.
+
+One survivor is left, and no pin sequence within the interface shows it:
+
+- The SPI request synchronizer's first stage without reset. It keeps the request toggle of the last bus clock edge
+  before ``rst_n``, and if that was 1, the bus side starts two requests after the reset, 1 and 5 bus clock cycles
+  after the core leaves reset. The reset cleared the request fields, so both are reads of ``ID``, which have no side
+  effect, and the toggles end equal. The response toggle goes high between the two reads, about 100 ns. The SPI
+  side samples it only on SCK edges, and its first request slot comes at the 32nd rising SCK edge of a frame, at
+  least 3.1 us after the frame starts at 10 MHz, while the second read has answered within about 200 ns of the
+  reset. ``response_data`` takes ``ID`` meanwhile, but the SPI side loads it only for a word that it requested,
+  whose own response overwrites it first. This holds for a frame that starts at once after ``rst_n`` and in test
+  mode too. A copy of the RTL with this mutant passed all ten chip runs in Verilator, and in the ``spi`` and
+  ``resets`` runs alone 40 resets started the replay.
 - The partition's bus write-data register without reset is reloaded before anything reads it; sign-off sets it
   aside as a scan-mode-only difference.
 
 Not tested
 ----------
 
-- The period-number wrap at 65,535 periods.
 - The ready-low arms of the bus handshakes inside the chip, because the bridge is always ready.
-- ``rst_n`` with ``adc_clk`` stopped.
-- Functional operation in test mode. Scan shift has its own simulation (section Scan shift simulation).
-- The model answers the unused top registers ``0x38`` and ``0x3C`` with ``SLVERR`` where the interface and the RTL
-  give ``DECERR``. No check depends on it.
+- In the ``testmode`` run, the codes of channels 2 and 3, which carry the scan outputs, and the 20 ns windows with
+  ``test_mode`` low before each frame. Scan shift has its own simulation (section Scan shift simulation).
+- The response code of the top's register window at the pins, where ``DECERR`` and ``SLVERR`` look alike.
+- The period-number wrap in sign-off and on the netlists: the ``wrap`` run needs the RTL's hierarchy.

@@ -15,6 +15,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after the first global placement"
 
+# PRELOADED COUNTS
+# Counts near 2^25 and 2^32 would take millions of crossings, so this run writes them into the histogram SRAMs
+# through a bind into the kit's SRAM model. The design's bench keeps to the ports, so the run is an extra bench.
+[[extra_bench]]
+top = "lumi_quad_tb"
+files = ["tb/lumi_model_pkg.sv", "tb/lumi_quad_tb.sv", "tb/lumi_quad_preload.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=preload +seed=12"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lumi_quad.sdc"]

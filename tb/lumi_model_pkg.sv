@@ -607,7 +607,7 @@ package lumi_model_pkg;
         return quad[(address - QUAD_WINDOW) / QUAD_WINDOW_SIZE].write(address % QUAD_WINDOW_SIZE, data, strobe);
       if (address >= BUNCH_WINDOW && address < BUNCH_WINDOW + 2 * BUNCHES * 4)
         return RESP_SLVERR;
-      if (address >= 'h40)
+      if (address > BUNCH_COUNT + 3)    // 0x38 and 0x3C hold no register
         return RESP_DECERR;
       if (strobe != 4'hF)
         return RESP_SLVERR;
@@ -689,7 +689,7 @@ package lumi_model_pkg;
         end
         return RESP_OKAY;
       end
-      if (address >= 'h40)
+      if (address > BUNCH_COUNT + 3)    // 0x38 and 0x3C hold no register
         return RESP_DECERR;
       case (address & 'hFC)
         ID:            data = ID_VALUE;

@@ -1567,6 +1567,67 @@ module lumi_quad_tb;
     check_buffer(0, 2);
   endtask
 
+  // PRELOADED COUNTS
+  // The preload run needs tb/lumi_quad_preload.sv, which writes these words into the SRAM models and is not part
+  // of the design's bench.
+  localparam int PRELOAD_SLOTS = 8;
+
+  bit          preload_present = 0;
+  bit          preload_request = 0;
+  int          preload_count = 0;
+  int          preload_pair[PRELOAD_SLOTS];
+  int          preload_word[PRELOAD_SLOTS];
+  logic [31:0] preload_value[PRELOAD_SLOTS];
+  bit [1:0]    preload_seen = '0;
+
+  // Counts a few increments short of a carry, with the two channels of SRAM 1 at 2^25, then six increments of
+  // each at 2-cycle spacing (forwarded counts) in buffer 0 and at 3-cycle spacing (counts read back from the SRAM)
+  // in buffer 1
+  task automatic test_preload();
+    logic [31:0] code;
+    logic [31:0] start[4];
+    int          bin[4];
+    startup();
+    if (!preload_present) begin
+      fail("preload: tb/lumi_quad_preload.sv is not in the build");
+      return;
+    end
+    write_register(HIST_SHIFT, 4);
+    for (int k = 0; k < 4; k++) begin
+      code[8*k +: 8] = charge_code(100 + 150 * k);
+      bin[k] = histogram_bin(model.energy(k, code), model.hist_shift);
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      start[0] = (random_word() & 32'hFC00_0000) | 32'h01FF_FFFD;
+      start[1] = 32'hFFFF_FFFD;
+      start[2] = 32'h01FF_FFFD;
+      start[3] = (buffer == 0) ? 32'h7FFF_FFFD : 32'h03FF_FFFD;
+      preload_count = 0;
+      for (int k = 0; k < 4; k++) begin
+        preload_pair[k] = k / 2;
+        preload_word[k] = 512 * buffer + 256 * (k % 2) + bin[k];
+        preload_value[k] = start[k];
+        model.histogram[buffer][k][bin[k]] = start[k];
+        preload_count++;
+      end
+      step();
+      preload_seen = '0;
+      preload_request = 1'b1;
+      step();
+      preload_request = 1'b0;
+      if (preload_seen != 2'b11)
+        fail($sformatf("preload: SRAMs %b of the partition took the preload", preload_seen));
+
+      for (int i = 0; i < 6; i++)
+        queue_crossing(code, code, buffer, 2 + buffer);
+      queue_crossing('0, '0, !buffer, 3);
+      drain();
+      for (int k = 0; k < 4; k++)
+        check_count(buffer, k, bin[k]);
+      check_buffer(buffer, 2);
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1591,6 +1652,7 @@ module lumi_quad_tb;
       "reset_transfer": test_reset_transfer();
       "reset_random":   test_reset_random();
       "bus":            test_bus();
+      "preload":        test_preload();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

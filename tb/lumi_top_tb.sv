@@ -35,6 +35,7 @@ module lumi_top_tb;
   localparam int EVENT_READ  = 1;
   localparam int EVENT_FAULT = 2;
   localparam int EVENT_MERGE = 3;
+  localparam int EVENT_PERIOD = 4;
 
   // PLUSARGS
   real   period_ns = 9.98;
@@ -174,6 +175,8 @@ module lumi_top_tb;
   int           adc_fast_count = 0;               // crossings left at adc_fast_ns
   real          adc_fast_ns = 0.0;
   int           adc_run_length = 0;                // runs of this many crossings 2 and 3 cycles apart
+  longint       adc_stop_index = -1;               // adc_clk stays low after the falling edge of this crossing
+  bit           adc_stopped = 0;
 
   function automatic logic [7:0] encode_charge(int charge);
     if (charge < 0)
@@ -212,6 +215,10 @@ module lumi_top_tb;
       end
       codes[8*c +: 8] = encode_charge(charge);
     end
+
+    // Released scan-out pads carry the partition scan outputs, which are low in the RTL
+    if (scan_pads_released)
+      codes[31:16] = '0;
     return codes;
   endfunction
 
@@ -481,6 +488,9 @@ module lumi_top_tb;
         check_read(item);
       EVENT_MERGE:
         merge_slots();
+      EVENT_PERIOD:
+        foreach (slots[s])
+          slots[s].model.periods_done = item.data;
       default: ;
     endcase
   endfunction
@@ -528,6 +538,7 @@ module lumi_top_tb;
   real         spi_last_rise = -1.0e6;
   real         reset_rise_time = -1.0e6;
   real         spi_cs_hold_ns = 100.0;
+  bit          test_mode_frames = 0;
   bit          spi_abort = 0;
   int          spi_bits_done = 0;
   longint      spi_word_cycle[$];
@@ -644,6 +655,12 @@ module lumi_top_tb;
         adc_gap_index = crossing_codes.size() - 1;
       edge_time += half + adc_extra_delay;
       adc_extra_delay = 0.0;
+      if (adc_stop_index >= 0 && crossing_codes.size() > adc_stop_index) begin
+        adc_stopped = 1;
+        wait (adc_stop_index < 0);
+        adc_stopped = 0;
+        edge_time = $realtime;
+      end
     end
   endtask
 
@@ -687,6 +704,15 @@ module lumi_top_tb;
       end
     end else begin
       wait_until_time(reset_rise_time + RESET_CS_NS);
+    end
+
+    // Test mode blocks the spi_cs_n reset of the shift logic, so the frame before would run on into this one.
+    // test_mode low for 20 ns with spi_cs_n high gives that reset back.
+    if (test_mode_frames) begin
+      test_mode = 1'b0;
+      #(20.0);
+      test_mode = 1'b1;
+      #(20.0);
     end
     if (spi_miso !== 1'b0)
       fail("spi_miso not low between frames");
@@ -818,6 +844,12 @@ module lumi_top_tb;
     scan_pad_pull = 1'b0;
     pad_check_done = 1;
   end
+
+  // PERIOD COUNTER PRELOAD
+  // Only the wrap run uses these, through tb/lumi_top_preload.sv, which is not part of the sign-off bench.
+  bit          period_preload_present = 0;
+  bit          period_preload_request = 0;
+  logic [15:0] period_preload_value = '0;
 
   // CHIP SET-UP
   int unsigned bunch_offset = 0;
@@ -1460,6 +1492,22 @@ module lumi_top_tb;
       check_register(FLAGS, "BUS_ERROR after writes to read-only registers");
       read_burst('h38, 2, words, '1, 0, "past the top registers");
       write_register('h3C, 32'h1);
+
+      // The two offsets after BUNCH_COUNT hold no register and answer DECERR. At the pins every error response
+      // gives zeros and BUS_ERROR, so the code itself is checked in the model alone.
+      for (int unsigned address = 'h38; address <= 'h3C; address += 4) begin
+        logic [31:0] data;
+        checks++;
+        if (reference().read(address, data) != RESP_DECERR || reference().write(address, '1) != RESP_DECERR)
+          fail($sformatf("model: offset %h of the top window does not answer DECERR", address));
+        clear_flags(1 << FLAG_BUS_ERROR);
+        read_register(address, data, '1, "unused top register");
+        expect_value($sformatf("read of unused top register %h", address), data, 32'd0);
+        check_register(FLAGS, "BUS_ERROR after a read of an unused top register");
+        clear_flags(1 << FLAG_BUS_ERROR);
+        write_register(address, 32'hFFFF_FFFF);
+        check_register(FLAGS, "BUS_ERROR after a write to an unused top register");
+      end
       read_burst('h0F000, 1, words, '1, 0, "outside every window");
       read_burst('h30000, 1, words, '1, 0, "above the partition windows");
       read_burst('h3FFF8, 3, words, '1, 0, "burst past the end of the bus map");
@@ -1804,6 +1852,153 @@ module lumi_top_tb;
       check_register(STATUS, "STATUS after the table reads", STATUS_STABLE);
     endtask
 
+    // TEST MODE
+    // Test mode with scan_en low: every reset comes from rst_n alone and the scan-out pads drive adc_ch02 and
+    // adc_ch03, which the bench releases. Channels 2 and 3 then read the scan outputs, so their thresholds keep
+    // them from being hits, and their histograms are not read. Periods of 4 orbits leave three orbits after the
+    // swap for the readout.
+    task test_testmode();
+      localparam int ORBITS = 4;
+      logic [31:0] value;
+      logic [31:0] words[$];
+      watchdog_cycles = 200000;
+      irq_mask = 1 << FLAG_PERIOD_READY;
+      test_mode_frames = 1;
+      start_chip(ORBITS, 1, 1, 0);
+      words.push_back(32'hFFFF);
+      words.push_back(32'hFFFF);
+      write_burst(QUAD_WINDOW + THRESHOLD_BASE + 8, words);
+      read_register(STATUS, value, STATUS_STABLE, "STATUS in test mode before RUN");
+      expect_value("LINK_UP in test mode", value, 32'h4, 32'h4);
+      run_chip();
+
+      // a whole period in test mode
+      wait_period("first PERIOD_READY in test mode", ORBITS);
+      check_register(FLAGS, "FLAGS after a period in test mode");
+      check_register(PERIOD_NUMBER, "PERIOD_NUMBER in test mode");
+      check_register(PERIOD_INFO, "PERIOD_INFO in test mode");
+      read_bunches(bunch_offset - 3, 8, "per-bunch words of a period in test mode");
+      read_bunches(1700, 8, "per-bunch words of a period in test mode");
+      read_histograms(0, "histograms of a period in test mode", 0, 2);
+      read_histograms(0, "histograms of a period in test mode", 4, 4);
+      read_histograms(0, "histograms of a period in test mode", 13, 3);
+      release_period(1);
+      read_register(STATUS, value, STATUS_STABLE, "STATUS after a period in test mode");
+      expect_value("LINK_UP after a period in test mode", value, 32'h4, 32'h4);
+    endtask
+
+    // ADC CLOCK STOPPED
+    task restart_source(real offset_ns);
+      @(posedge clk_core);
+      #(offset_ns);
+      adc_stop_index = -1;
+      wait (!adc_stopped);
+    endtask
+
+    // adc_clk stops low after the falling edge of a crossing with a framing error, and rst_n comes while it is
+    // stopped. That crossing was captured whole but never written, so the reset must drop it, and no LINK_ERROR
+    // may follow once adc_clk runs again. The steps stop one crossing later each time, so the write pointer is
+    // left at every value. Then the chip is reset and set up with adc_clk stopped, and its first period after
+    // adc_clk starts must be whole.
+    task test_adcstop();
+      localparam int STEP_CROSSINGS = 600;
+      logic [31:0] value;
+      logic [31:0] info;
+      logic [31:0] words[$];
+      longint      restart;
+      longint      lost;
+      watchdog_cycles = 200000;
+      irq_mask = 1 << FLAG_PERIOD_READY;
+      wait_crossing(100);
+      restart = crossing_codes.size();
+      for (int step = 0; step < 17; step++) begin
+        if (made_count >= restart + STEP_CROSSINGS + step - 2)
+          fail("bench: the check of the previous step ran past the next stop");
+        framing_index = restart + STEP_CROSSINGS + step;
+        adc_stop_index = framing_index;
+        wait (adc_stopped);
+        pulse_reset(100.0, 1.7 * step);
+        wait_cycles(40);
+        restart_source(2.3);
+        restart = crossing_codes.size();
+        wait_crossing(restart + 40);
+        read_burst(STATUS, 2, words, '1, 0, "STATUS and FLAGS after rst_n with adc_clk stopped");
+        if (words.size() == 2)
+          expect_value("LINK_UP after adc_clk starts again", words[0], 32'h4, 32'h4);
+      end
+      $display("adcstop: 17 stops after rst_n, %0d to %0d crossings after the link started", STEP_CROSSINGS,
+               STEP_CROSSINGS + 16);
+
+      // reset and set-up with adc_clk stopped
+      adc_stop_index = crossing_codes.size() + 50;
+      wait (adc_stopped);
+      start_chip(2, 2, 1, 0);
+      realign_orbit(820);
+      lock_index = next_marker_index();
+      write_register(CONTROL, CONTROL_RUN);
+      wait_cycles(INIT_CYCLES + 100);
+      read_register(STATUS, value, STATUS_STABLE, "STATUS with adc_clk stopped");
+      expect_value("INIT_DONE without LINK_UP while adc_clk is stopped", value, 32'h10, 32'h14);
+      restart_source(4.1);
+      wait_lock();
+
+      // first period after adc_clk starts
+      wait_period("first PERIOD_READY after adc_clk started");
+      read_register(PERIOD_INFO, info, '1, "PERIOD_INFO of the first period after adc_clk started");
+      check_register(PERIOD_NUMBER, "PERIOD_NUMBER of the first period after adc_clk started");
+      write_register(CONTROL, CONTROL_RUN | CONTROL_LINK_RESET);
+      count_samples(info, "first period after adc_clk started", lost);
+      if (lost != 0)
+        fail($sformatf("%0d samples missing from the first period after adc_clk started", lost));
+      read_bunches(bunch_offset - 2, 6, "first period after adc_clk started, around the marker");
+      read_bunches(2000, 8, "first period after adc_clk started, bunches 2000 to 2007");
+      check_register(FLAGS, "FLAGS after the first period after adc_clk started");
+    endtask
+
+    // PERIOD NUMBER WRAP
+    // The period counter is set to 65,534 after the lock through tb/lumi_top_preload.sv, which must be in the
+    // build, and the model takes the same count in the same cycle. The following four periods are numbered
+    // 65,534, 65,535, 1 and 2.
+    task test_wrap();
+      int unsigned numbers[4] = '{65534, 65535, 1, 2};
+      logic [31:0] number;
+      bench_event  preload;
+      watchdog_cycles = 450000;
+      irq_mask = 1 << FLAG_PERIOD_READY;
+      if (!period_preload_present) begin
+        fail("wrap: the period counter preload is not in the build");
+        return;
+      end
+      start_chip(2, 0);
+      @(posedge clk_core);
+      #(2.0);
+      period_preload_value = 16'(numbers[0]);
+      period_preload_request = 1'b1;
+      preload = new();
+      preload.kind = EVENT_PERIOD;
+      preload.data = numbers[0] - 1;
+      preload.cycle = core_cycle;
+      schedule(preload);
+      wait_cycles(2);
+      period_preload_request = 1'b0;
+
+      for (int p = 0; p < 4; p++) begin
+        wait_period($sformatf("PERIOD_READY of period %0d", numbers[p]));
+        read_register(PERIOD_NUMBER, number, '1, "PERIOD_NUMBER across the wrap");
+        expect_value("period number across the wrap", number, numbers[p]);
+        check_register(PERIOD_INFO, "PERIOD_INFO across the wrap");
+        read_bunches(bunch_offset, 2, "per-bunch words across the wrap");
+        if (p == 2) begin
+          release_period(0);
+          check_register(FLAGS, "STALE_RELEASE after a release of 0 after the wrap");
+          clear_flags(1 << FLAG_STALE_RELEASE);
+        end
+        release_period(number);
+        check_register(PERIOD_NUMBER, "PERIOD_NUMBER after a release across the wrap");
+        check_register(FLAGS, "FLAGS after a release across the wrap");
+      end
+    endtask
+
     // RUN CONTROL
     task run_test();
       case (test_name)
@@ -1815,6 +2010,9 @@ module lumi_top_tb;
         "marker":   test_marker();
         "resets":   test_resets();
         "tables":   test_tables();
+        "testmode": test_testmode();
+        "adcstop":  test_adcstop();
+        "wrap":     test_wrap();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1856,6 +2054,12 @@ module lumi_top_tb;
     end
     choose_channels();
     sequencer = new();
+
+    // the test-mode run is in test mode from the start, with the scan-out pads released
+    if (test_name == "testmode") begin
+      test_mode = 1'b1;
+      scan_pads_released = 1'b1;
+    end
     bench_ready = 1;
 
     // rst_n falls, then is high for some cycles, so that the reset synchronizers fill with ones and the first

@@ -11,3 +11,4 @@ lint_off -rule ASSIGNIN -file "*" -match "*variable: 'scan_en'"
 lint_off -rule ASSIGNIN -file "*" -match "*variable: 'test_mode'"
 lint_off -rule ASSIGNIN -file "*" -match "*variable: 'adc_clk'"
 lint_off -rule ASSIGNIN -file "*" -match "*variable: 'adc_orbit'"
+lint_off -rule ASSIGNIN -file "*" -match "*variable: 'adc_ch*'"
