@@ -178,6 +178,7 @@ to the SPI target at the north mouth, where ``spi_miso`` is launched by a fallin
 
 - Clock nets carry only ``sg13g2_slgcp_1`` (through ``lumi_clock_gate``) and buffers and inverters of drive 4 or
   more. The kit limits fanout to 8, on clock nets too, so a leaf drives at most 8 sinks.
+- Every register and SRAM clock pin, the partitions' included, switches within 150 ps at the typical corner.
 - A falling-edge register is an ordinary flop behind ``lumi_clock_inv``, a drive-4 inverter that the tree builder
   balances like any other clock cell.
 - There is no clock mux. Shift mode drives the functional clock pins from the tester and ``scan_en`` opens every

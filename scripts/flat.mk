@@ -1,6 +1,7 @@
 # FLAT TIMING
 # The top and its four partition copies are timed as one netlist in sta, each level with its own parasitics, in one
-# session per mode and corner: setup at the slow corner and hold at the fast one. Until the top is routed,
+# session per mode and corner: setup at the slow corner, hold at the fast one and the clock pins' slew at the
+# typical one, against the specification's 150 ps. Until the top is routed,
 # FLAT_TOP_PARASITICS=estimated takes the top's wires from its placement, which no result may stand on.
 FLAT_BUILD = $(BUILD)/flat
 FLAT_THREADS ?= 4
@@ -10,12 +11,18 @@ FLAT_PATHS ?= 10
 FLAT_SDC ?= $(TOP_SDC)
 FLAT_MODES = func shift
 FLAT_SESSIONS = slow_1p08V_125C:setup fast_1p32V_m40C:hold
+ifneq ($(FLAT_TOP_PARASITICS),estimated)
+FLAT_SESSIONS += typ_1p20V_25C:slew
+endif
+FLAT_CLOCK_SLEW_LIMIT = 0.150
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(LUMI_ROOT)/scripts/flat_timing.tcl
 
 # LIBERTY
 FLAT_LIBS_slow_1p08V_125C = $(QUAD_VIEW_LIBS_slow_1p08V_125C) $(KIT_IO_LIB_SLOW) $(TOP_SRAM_LIB_SLOW)
 FLAT_LIBS_fast_1p32V_m40C = $(QUAD_VIEW_LIBS_fast_1p32V_m40C) \
     $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+FLAT_LIBS_typ_1p20V_25C = $(QUAD_VIEW_LIBS_typ_1p20V_25C) \
+    $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(KIT)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
 
 # PARTITION
 # Sign-off's own export and extraction of the partition are taken when both corners are there and newer than the
@@ -50,6 +57,7 @@ else
 FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
 FLAT_TOP_SPEF_slow_1p08V_125C ?= $(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef
 FLAT_TOP_SPEF_fast_1p32V_m40C ?= $(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_SPEF_typ_1p20V_25C ?= $(SIGNOFF_TOP)/parasitics/typ_1p20V_25C.spef
 flat_top_spef = $(FLAT_TOP_SPEF_$(1))
 endif
 
@@ -67,7 +75,7 @@ endif
 # SESSIONS
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
     FLAT_QUAD_NETLIST=$(FLAT_QUAD_NETLIST) FLAT_QUADS="u_quad0 u_quad1 u_quad2 u_quad3" \
-    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PATHS=$(FLAT_PATHS)
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_PATHS=$(FLAT_PATHS) FLAT_CLOCK_SLEW_LIMIT=$(FLAT_CLOCK_SLEW_LIMIT)
 
 # $(1) mode, $(2) corner, $(3) check, $(4) output name, $(5) constraints, $(6) other settings
 FLAT_SESSION = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_SDC=$(5) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
@@ -101,9 +109,9 @@ flat-timing: flat-parasitics-top
 
 # BAD INPUTS
 # Copies of the inputs are spoiled at test time: the constraints with clk_core at 5 ns, the top's parasitics cut to
-# their first half, and a partition's parasitics missing. Each must fail for its own reason, with status 1 for a
-# violation and 2 for a missing file. The clock case must miss by a whole nanosecond at least, since the placed
-# top may already miss by less.
+# their first half, and a partition's parasitics missing, and the slew check runs once more with a limit of 20 ps.
+# Each must fail for its own reason, with status 1 for a violation and 2 for a missing file. The clock case must
+# miss by a whole nanosecond at least, since the placed top may already miss by less.
 FLAT_CASES = $(FLAT_BUILD)/cases
 FLAT_CASE_TOP_SPEF = $(call flat_top_spef,slow_1p08V_125C)
 
@@ -128,4 +136,7 @@ test-flat-timing-check: flat-parasitics-top
 	    $(FLAT_CASES)/half_top.log); test "$$count" -gt $(FLAT_UNANNOTATED_LIMIT)
 	$(call flat_case,missing_spef,$(FLAT_SDC),FLAT_QUAD_SPEF=$(FLAT_CASES)/missing.spef,2)
 	grep -q "^FLAT func slow_1p08V_125C setup: CAN'T RUN, missing file .*/missing.spef" $(FLAT_CASES)/missing_spef.log
+	status=0; $(call FLAT_SESSION,func,typ_1p20V_25C,slew,cases/tight_slew,$(FLAT_SDC),FLAT_CLOCK_SLEW_LIMIT=0.020) \
+	    || status=$$?; grep '^FLAT ' $(FLAT_CASES)/tight_slew.log; test $$status -eq 1
+	grep -q '^FLAT func typ_1p20V_25C slew: [1-9][0-9]* clock pins over the limit' $(FLAT_CASES)/tight_slew.log
 	@echo "test-flat-timing-check: the flat timing check failed on each bad input"

@@ -26,7 +26,7 @@ proc fail_to_run {message} {
     exit 2
 }
 
-if {$check ni {setup hold}} {
+if {$check ni {setup hold slew}} {
     fail_to_run "unknown check $check"
 }
 if {$::env(FLAT_TOP_PARASITICS) ni {estimated extracted}} {
@@ -173,6 +173,55 @@ foreach line [lreplace [lreplace $lines $partial_at $partial_at] 0 0] {
     lappend unannotated $name
 }
 
+# The level a pin belongs to, a partition copy or the top.
+proc level {pin_name} {
+    if {[regexp {^(u_quad[0-9]+)/} $pin_name -> quad]} {
+        return $quad
+    }
+    return lumi_top
+}
+
+# CLOCK PIN SLEW
+# Each level judges the slew at its own clock pins with its own parasitics, so the partitions' registers are judged
+# here again behind the top's tree, at every clock pin of both levels.
+if {$check eq "slew"} {
+    close $report
+    set limit $::env(FLAT_CLOCK_SLEW_LIMIT)
+    set clock_pins [all_registers -clock_pins]
+    if {[llength $clock_pins] == 0} {
+        fail_to_run "no register clock pins"
+    }
+    set slews {}
+    foreach pin $clock_pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            fail_to_run "no slew at [get_full_name $pin]"
+        }
+        lappend slews [list $slew [get_full_name $pin]]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over [llength [lsearch -all -inline -not [lmap entry $slews {expr {[lindex $entry 0] > $limit}}] 0]]
+    set levels [dict create]
+    foreach entry $slews {
+        set level [level [lindex $entry 1]]
+        if {![dict exists $levels $level]} {
+            dict set levels $level $entry
+        }
+    }
+    puts "FLAT $session: [llength $slews] clock pins, limit [format %.3f $limit] ns"
+    foreach level [lsort [dict keys $levels]] {
+        lassign [dict get $levels $level] slew name
+        puts [format "FLAT %s: worst clock pin slew in %-8s %.3f ns at %s" $session $level $slew $name]
+    }
+    puts "FLAT $session: $over clock pins over the limit"
+    if {$spef_warnings > 0 || [llength $unannotated] > $::env(FLAT_UNANNOTATED_LIMIT) || $over > 0} {
+        puts "FLAT $session: FAIL"
+        exit 1
+    }
+    puts "FLAT $session: no violation"
+    return
+}
+
 # WORST SLACK
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 capture worst_text { report_worst_slack -$delay -digits 3 }
@@ -195,12 +244,6 @@ puts $report $paths
 # BOUNDARY PATHS
 # A path crosses a partition's edge where it passes one of the copies' own pins. Only the worst path from each
 # source bus between each pair of levels is listed, as one reset or bus would otherwise fill the list.
-proc level {pin_name} {
-    if {[regexp {^(u_quad[0-9]+)/} $pin_name -> quad]} {
-        return $quad
-    }
-    return lumi_top
-}
 set edge_pins [get_pins [lmap quad $::env(FLAT_QUADS) {string cat $quad /*}]]
 set boundary_ends [find_timing_paths -path_delay $delay -through $edge_pins -sort_by_slack -group_path_count 1000 \
     -endpoint_path_count 1]
