@@ -201,6 +201,8 @@ include $(LUMI_ROOT)/flow/lumi_top/fill.mk
 include $(LUMI_ROOT)/scripts/checks.mk
 include $(LUMI_ROOT)/scripts/scan.mk
 include $(LUMI_ROOT)/scripts/flat.mk
+include $(LUMI_ROOT)/scripts/signoff.mk
+include $(LUMI_ROOT)/scripts/handoff.mk
 
 # PICTURES
 # The layout pictures under doc/images are made by these targets from the final DEF of each level.

@@ -7,37 +7,157 @@ it only from registers on ``clk_core`` and the interconnect, clocks it from its 
 it from TopMetal2. Sizes, budgets and the reasons behind them are in the Glauconite-LUMI specification. Port
 functions are in the Glauconite-LUMI interface, section Partition ports.
 
-Views
------
+Hand-off
+--------
 
-Every view is built from the routed partition.
+``make handoff`` collects what chip integration receives into ``build/handoff``, one folder for each level. It first
+brings both levels up to date with the tree (``make views-quad``, then ``make fill-top`` in a make of its own, so
+that the top reads the partition's own views), and then writes or copies every file from the final routed database of
+each level (``6_final``). It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
+run of the same commit. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - LEF
-     - outline (a whole number of 0.48 um sites wide and 3.78 um rows tall), signal pins on Metal2 (S edge) and
-       Metal3 (E edge), obstructions over Metal1 to Metal5 across the outline, VDD and VSS pins on TopMetal1
-   * - Liberty
-     - one file per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each is written in a
-       session with only that corner loaded, from the partition's constraints without their driving cells. With
-       several corners loaded, the fast view takes the slow clock-to-output and hides hold misses at the top. The
-       SRAMs are timed with the kit's ``fast_1p32V_m55C`` view at the fast corner.
-   * - GDS
-     - the routed partition, with the kit's SRAM layouts merged in.
-   * - netlist
-     - the routed Verilog netlist with both scan chains stitched, for gate-level simulation, equivalence and flat
-       timing
-   * - SPEF
-     - one per corner (maximum RC at slow, minimum at fast, nominal at typical), for flat timing
-   * - SDC
-     - the partition's constraints, for the modes ``func`` and ``shift``
+   * - file
+     - level
+     - content and how it is made
+   * - ``<level>.gds``
+     - both
+     - The partition's routed GDS, with the kit's SRAM layouts merged in. The top's filled GDS, which holds the
+       partition, SRAM, pad and bond-pad layouts and both steps of the top's fill (section Fill).
+   * - ``<level>.v``
+     - both
+     - The router's ``write_verilog`` of the final database, without the cells that carry no signal (fill, decap
+       and antenna cells, I/O fillers and corners, bond pads). The supply pads stay. It equals the flow's own
+       ``6_final.v`` at both levels. The partition's netlist has both scan chains stitched.
+   * - ``<level>_supply.v``
+     - both
+     - ``write_verilog -include_pwr_gnd`` of the same database, with every instance and its supply connections.
+   * - ``<level>_<corner>.spef``
+     - both
+     - One file per corner, extracted by OpenROAD from the final DEF with the platform's rules (see Corners). The
+       partition's are the flow's own from ``make views-quad``. The top's are extracted in the same way, with the
+       partition as a LEF abstract, so they hold the top's nets only.
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - both
+     - The constraints of one mode, read by the router with that mode selected and written back with
+       ``write_sdc`` (see Modes).
+   * - ``<level>.sdc``
+     - both
+     - The project's constraints file as it stands. It selects its mode from the environment variable
+       ``SIGNOFF_MODE``.
+   * - ``<level>_cells.csv``
+     - both
+     - Every cell used in the final database with its instance count, and whether it appears in ``<level>.v``.
+   * - ``reports/cells.<stage>.rpt``
+     - both
+     - The withdrawn-cell report of each stage from synthesis to the final netlist, 16 per level. Each ends in
+       ``PASS`` or ``FAIL`` and is written again by ``make handoff``, which stops on a withdrawn cell.
+   * - ``lumi_quad.lef``
+     - partition
+     - Outline (a whole number of 0.48 um sites wide and 3.78 um rows tall), signal pins on Metal2 (S edge) and
+       Metal3 (E edge), obstructions over Metal1 to Metal5 across the outline, VDD and VSS pins on TopMetal1.
+   * - ``lumi_quad_<corner>.lib``
+     - partition
+     - One timing model per corner, each written in a session with only that corner loaded, from the partition's
+       constraints without their driving cells and with that corner's SPEF. With several corners loaded, the fast
+       view takes the slow clock-to-output and hides hold misses at the top.
 
-The top's sign-off reads the partition through its Liberty views and does not time the paths inside it. Flat
-timing covers them, one corner per session, with both levels' netlists and each copy's SPEF read at its instance
-path.
+``build/handoff/MANIFEST`` is a CSV file that lists each file with the stage and source it came from, the commit
+(``git rev-parse HEAD``), whether the tree differed from that commit, and its SHA-256. Where the tree was dirty,
+``tree_status.txt`` beside it holds ``git status --porcelain`` of that moment.
+
+The top has no LEF or Liberty view of its own, since it is the chip.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells and SRAMs
+     - pads
+     - capacitance in the SPEF
+   * - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_3p0V_125C``
+     - nominal times 1.12
+   * - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - ``typ_1p2V_3p3V_25C``
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+     - ``fast_1p32V_3p6V_m40C``
+     - nominal times 0.88
+
+The platform's extraction rules hold the nominal corner alone, so the slow and fast SPEF scale its ground and
+coupling capacitance after extraction and keep its resistance, as sign-off does. Setup is judged at the slow corner
+and hold at the fast and slow corners (Glauconite-LUMI specification, section Budgets).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``SIGNOFF_MODE``
+     - clocks
+     - ``scan_en``, ``test_mode``
+   * - functional
+     - ``func``
+     - ``clk_core`` 9.98 ns, ``clk_axi`` every second ``clk_core`` edge, ``clk_adc`` 24.95 ns, ``clk_spi`` 100 ns
+     - held at 0
+   * - shift
+     - ``shift``
+     - every clock pin at 40 ns, in phase
+     - held at 1
+
+The partition has ``clk_core`` alone. The mode files are written with the slow corner's Liberty, and set every
+clock propagated. The partition's port delays count from the register whose ``clk_core`` arrival lies nearest the
+mean of all its registers (section Port budgets). In the written file that register is resolved at the slow
+corner with its SPEF and named with ``-reference_pin``. Sign-off reads the source file and resolves the register in
+its own sessions, so the source file stays the reference.
+
+The layout flow reads the same file without ``SIGNOFF_MODE``. It then times the functional mode with ``scan_en``
+and ``test_mode`` free, so that the shift paths get hold repair, and bounds ``scan_en`` at the top to one shift
+period. That flow mode is not handed off.
+
+Use of the partition at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis and layout of the top read the partition's LEF and its slow and fast Liberty views, copied to
+  ``build/lumi_top/quad_views``. Until the routed partition's views exist, the top falls back to a LEF of the
+  placed partition and Liberty from the port budgets, which no result may stand on.
+- The flow merges the partition's GDS into the top's GDS, and the top's sign-off reads its LEF, GDS and all three
+  Liberty views. It does not time the paths inside the partition.
+- Flat timing covers them (``make flat-timing``), with setup at the slow corner and hold at the fast corner in
+  sessions of their own for each mode, and with both levels' netlists and each copy's SPEF read at its instance
+  path. It takes the partition's netlist and SPEF from the partition's sign-off run when these are newer
+  than the routed layout, and from the flow otherwise.
+- The top's scan shift simulation runs the top's routed netlist with the partition's routed netlist in place of
+  each copy. The top's equivalence check treats the partition as a black box.
+
+Fill
+~~~~
+
+The top is filled in two steps. The flow's density fill (stage ``6_1_fill``) puts metal squares on Metal1 to
+TopMetal2 by the platform's fill rules, and they stand in the final database, in the final DEF's ``FILLS`` section
+and in the GDS. After the flow has written the GDS, ``make fill-top`` adds Activ, GatPoly, Metal1, Metal2 and Metal5
+squares in the GDS's top cell alone. All fill lies on datatype 22.
+
+The second step keeps front-end fill 1.5 um from every cell outline and 12 um from the bond pads, and keeps its
+Metal1 and Metal2 fill outside the partitions and SRAMs. Its Metal5 fill also covers them, 0.42 um from their own
+Metal5, because they hold almost no Metal5 and the 800 um windows over them stay under the 25% minimum otherwise.
+The partition has fill cells in its rows but no metal fill of its own.
+
+No timing of either level sees the fill, because the extraction reads wires alone. The top's typical SPEF,
+extracted once from the final DEF as it stands and once with its ``FILLS`` section taken out, differed only in its
+date line (hand-off trial at commit 275f208). The project's density estimate reads the filled GDS, and sign-off's
+DRC with the kit's density rules judges it.
 
 Ports
 -----
@@ -261,3 +381,30 @@ The top must never:
 
 The partition's abstract carries no antenna figures, so the top places an ``sg13g2_antennanp`` beside each of the
 partition's input pins and beside each gate that a partition output drives.
+
+Open items
+----------
+
+Glauconite-LUMI is not signed off. The last whole sign-off of the top (commit b87a7c4) ends ``SIGNOFF OPEN`` and the
+partition's (commit d2de87b) ``SIGNOFF PASS``. What stays open is listed below with its reason. The first three
+items stand in the sign-off's pending list.
+
+- The constraint check of the top, in the early and the whole run, counts 56 ADC pins as unconstrained output
+  endpoints. They were inout only because the scan outputs shared one ADC vector with the other channels. Commit
+  275f208 made every channel a port of its own, with only ``adc_ch02`` and ``adc_ch03`` inout, but no whole run of
+  the top has been made since, and the pending rows still name the old vector.
+- In shift mode the tester's 5 pF on the eight scan outputs exceeds the 2.4 pF that the drive-8 driving cell
+  allows, which an inout pin also needs. The pads themselves drive that load within their tables.
+- OpenROAD's ``check_placement`` stops with an internal error on the top's split rows, so sign-off's placement
+  check gives no verdict (a ``tool:`` row). The router's own check of the same database (``make
+  check-placement-top``) finds no fault and stands in.
+- The hand-off SPEF of the top comes from the project's extraction, not from sign-off's own, and no SPEF models the
+  fill.
+- The partition's mode files resolve the port budgets' reference register at the slow corner alone.
+- The Metal5 fill over the partitions goes against the rule that nothing lies below TopMetal1 inside a partition's
+  outline (section What the top must not do). Sign-off's DRC of the filled GDS at commit b87a7c4 counted no marker
+  with it, and left uncounted one ``M5.d`` marker inside a partition (lumi_top sign-off, second whole run).
+- Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
+  both levels. Every SPEF carries the date it was written. The GDS difference was not traced.
+- The ``make signoff`` and ``make handoff`` runs named in the README were trials with short sign-off runs, not a
+  release run.
