@@ -162,6 +162,39 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router); kit deck with density clean
      - 445,154
      - ``top_signoff_2.rst``
+   * - top-ports-1
+     - lumi_top
+     - 275f208, eeb07dd
+     - GDS, sign-off timing checks by ``--only``
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``top_ports_1.rst``
+   * - top-rows-1
+     - lumi_top
+     - 95b256f
+     - GDS, whole rows, sign-off placement by ``--only``
+     - +0.69 at global route
+     - 0
+     - +0.08 at global route
+     - 1 track over the adjusted capacity, none short
+     - 0 (router)
+     - not recorded
+     - ``top_placement_1.rst``
+   * - top-clock-1
+     - lumi_top
+     - 174af83, 960de34
+     - GDS, clk_core trunk and routed ECO, sign-off timing by ``--only``
+     - +1.374 (func), +2.749 (shift)
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - 451,050
+     - ``top_clock_1.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
