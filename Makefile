@@ -23,6 +23,7 @@ QUAD_BUILD := $(BUILD)/lumi_quad
 QUAD_STAMPS := $(QUAD_BUILD)/stamps
 QUAD_RESULTS := $(QUAD_BUILD)/results
 QUAD_REPORTS := $(QUAD_BUILD)/reports
+QUAD_LOGS := $(QUAD_BUILD)/logs
 STAGE := $(LUMI_ROOT)/flow/common/stage.sh
 
 # CELL LIST
@@ -54,75 +55,83 @@ synth-quad: cells
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(QUAD_BUILD)/synth/synth.log
 	@$(CHECK_CELLS) -report $(QUAD_REPORTS)/cells.synth.rpt $(QUAD_NETLIST)
 
-# LUMI_QUAD LAYOUT
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LUMI_ROOT)/flow/lumi_quad/config.mk \
-    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(QUAD_BUILD) RESULTS_DIR=$(QUAD_RESULTS) LOG_DIR=$(QUAD_BUILD)/logs \
-    REPORTS_DIR=$(QUAD_REPORTS) OBJECTS_DIR=$(QUAD_BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
-QUAD_FLOW_FILES = $(LUMI_ROOT)/flow/lumi_quad/config.mk $(LUMI_ROOT)/tools/tools.mk \
-    $(LUMI_CELLS)/dont_use.txt $(LUMI_CELLS)/clock_buffers.txt $(wildcard $(LUMI_ROOT)/flow/common/*.tcl)
+# LAYOUT STAGES
+# Both levels run the flow's stages alike. The first argument names the level (QUAD or TOP), whose build folders,
+# config and flow files the stage takes.
+LAYOUT_FILES = $(LUMI_ROOT)/tools/tools.mk $(LUMI_CELLS)/dont_use.txt $(LUMI_CELLS)/clock_buffers.txt \
+    $(wildcard $(LUMI_ROOT)/flow/common/*.tcl)
 WRITE_DEF = $(PNR_RUN) $(LUMI_ROOT)/flow/common/write_def.tcl
 
-# $(1) step of the flow, $(2) the step before, $(3) the step's own scripts
-define quad_step
-	@$(STAGE) $(QUAD_STAMPS)/$(1) $(QUAD_RESULTS)/$(1).odb -- $(QUAD_STAMPS)/$(2) $(QUAD_FLOW_FILES) $(3) -- \
-	    bash -c '$(ORFS) do-$(1) && DEF_INPUT=$(QUAD_RESULTS)/$(1).odb DEF_OUTPUT=$(QUAD_RESULTS)/$(1).def $(WRITE_DEF) > $(QUAD_BUILD)/logs/$(1).def.log'
-	@$(CHECK_CELLS) -report $(QUAD_REPORTS)/cells.$(1).rpt $(QUAD_RESULTS)/$(1).def > /dev/null || { cat $(QUAD_REPORTS)/cells.$(1).rpt; exit 1; }
+# $(1) level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$($(1)_CONFIG) \
+    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$($(1)_BUILD) RESULTS_DIR=$($(1)_RESULTS) LOG_DIR=$($(1)_LOGS) \
+    REPORTS_DIR=$($(1)_REPORTS) OBJECTS_DIR=$($(1)_BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
+
+# $(1) level, $(2) step of the flow, $(3) the step before, $(4) the step's own scripts
+define layout_step
+	@$(STAGE) $($(1)_STAMPS)/$(2) $($(1)_RESULTS)/$(2).odb $($(1)_RESULTS)/$(2).def -- $($(1)_STAMPS)/$(3) \
+	    $($(1)_FLOW_FILES) $(4) -- \
+	    bash -c '$(call orfs,$(1)) do-$(2) && DEF_INPUT=$($(1)_RESULTS)/$(2).odb DEF_OUTPUT=$($(1)_RESULTS)/$(2).def $(WRITE_DEF) > $($(1)_LOGS)/$(2).def.log'
+	@$(CHECK_CELLS) -report $($(1)_REPORTS)/cells.$(2).rpt $($(1)_RESULTS)/$(2).def > /dev/null || { cat $($(1)_REPORTS)/cells.$(2).rpt; exit 1; }
 
 endef
 
+# A stage of the flow's own, with no DEF written: $(1) level, $(2) stage, $(3) inputs, $(4) targets of the flow,
+# $(5) outputs where they are not the stage's database
+layout_stage = @$(STAGE) $($(1)_STAMPS)/$(2) $(or $(5),$($(1)_RESULTS)/$(2).odb) -- $(3) -- $(call orfs,$(1)) $(4)
+
+# LUMI_QUAD LAYOUT
+QUAD_CONFIG := $(LUMI_ROOT)/flow/lumi_quad/config.mk
+QUAD_FLOW_FILES = $(QUAD_CONFIG) $(LAYOUT_FILES)
+QUAD_FINAL = $(QUAD_RESULTS)/6_final.def $(QUAD_RESULTS)/6_final.v
+
 .PHONY: floorplan-quad
 floorplan-quad: synth-quad
-	mkdir -p $(QUAD_BUILD)/logs
-	@$(STAGE) $(QUAD_STAMPS)/1_2_yosys $(QUAD_RESULTS)/1_2_yosys.v -- $(QUAD_NETLIST) $(QUAD_SDC) -- $(ORFS) do-yosys
-	$(call quad_step,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_quad/synth_checks.tcl)
-	$(call quad_step,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,outline.tcl floorplan.tcl layers.tcl))
-	$(call quad_step,2_2_floorplan_macro,2_1_floorplan,)
-	$(call quad_step,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_quad/rows.tcl)
-	$(call quad_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,pdn.tcl pdn_checks.tcl))
-	@$(STAGE) $(QUAD_STAMPS)/2_floorplan $(QUAD_RESULTS)/2_floorplan.odb -- $(QUAD_STAMPS)/2_4_floorplan_pdn -- \
-	    $(ORFS) do-2_floorplan do-2_floorplan.sdc
+	mkdir -p $(QUAD_LOGS)
+	$(call layout_stage,QUAD,1_2_yosys,$(QUAD_NETLIST) $(QUAD_SDC),do-yosys,$(QUAD_RESULTS)/1_2_yosys.v)
+	$(call layout_step,QUAD,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_quad/synth_checks.tcl)
+	$(call layout_step,QUAD,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,outline.tcl floorplan.tcl layers.tcl))
+	$(call layout_step,QUAD,2_2_floorplan_macro,2_1_floorplan,)
+	$(call layout_step,QUAD,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_quad/rows.tcl)
+	$(call layout_step,QUAD,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,pdn.tcl pdn_checks.tcl))
+	$(call layout_stage,QUAD,2_floorplan,$(QUAD_STAMPS)/2_4_floorplan_pdn,do-2_floorplan do-2_floorplan.sdc)
 
 .PHONY: place-quad
 place-quad: floorplan-quad
-	$(call quad_step,3_1_place_gp_skip_io,2_floorplan,)
-	$(call quad_step,3_2_place_iop,3_1_place_gp_skip_io,$(LUMI_ROOT)/flow/lumi_quad/pins.tcl)
-	$(call quad_step,3_3_place_gp,3_2_place_iop,$(LUMI_ROOT)/flow/lumi_quad/place_checks.tcl)
+	$(call layout_step,QUAD,3_1_place_gp_skip_io,2_floorplan,)
+	$(call layout_step,QUAD,3_2_place_iop,3_1_place_gp_skip_io,$(LUMI_ROOT)/flow/lumi_quad/pins.tcl)
+	$(call layout_step,QUAD,3_3_place_gp,3_2_place_iop,$(LUMI_ROOT)/flow/lumi_quad/place_checks.tcl)
 	$(MAKE) --no-print-directory check-floorplan-quad
 
 # Repair and legalization finish the placement, and the timing report at its end is the placed WNS.
 .PHONY: placed-quad
 placed-quad: place-quad
-	$(call quad_step,3_4_place_resized,3_3_place_gp,)
-	$(call quad_step,3_5_place_dp,3_4_place_resized,$(LUMI_ROOT)/flow/lumi_quad/place_report.tcl)
-	@$(STAGE) $(QUAD_STAMPS)/3_place $(QUAD_RESULTS)/3_place.odb -- $(QUAD_STAMPS)/3_5_place_dp -- \
-	    $(ORFS) do-3_place do-3_place.sdc
+	$(call layout_step,QUAD,3_4_place_resized,3_3_place_gp,)
+	$(call layout_step,QUAD,3_5_place_dp,3_4_place_resized,)
+	$(call layout_stage,QUAD,3_place,$(QUAD_STAMPS)/3_5_place_dp,do-3_place do-3_place.sdc)
 	@grep -E '^(placed|worst|tns)' $(QUAD_REPORTS)/place_timing.rpt
 
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-quad
 cts-quad: placed-quad
-	$(call quad_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,cts.tcl input_diodes.tcl))
-	@$(STAGE) $(QUAD_STAMPS)/4_cts $(QUAD_RESULTS)/4_cts.odb -- $(QUAD_STAMPS)/4_1_cts -- $(ORFS) do-4_cts
+	$(call layout_step,QUAD,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,cts.tcl input_diodes.tcl))
+	$(call layout_stage,QUAD,4_cts,$(QUAD_STAMPS)/4_1_cts,do-4_cts)
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long
 # detailed routing starts.
 .PHONY: grt-quad
 grt-quad: cts-quad
-	$(call quad_step,5_1_grt,4_cts,)
+	$(call layout_step,QUAD,5_1_grt,4_cts,)
 
 .PHONY: route-quad
 route-quad: grt-quad
-	$(call quad_step,5_2_route,5_1_grt,)
-	$(call quad_step,5_3_fillcell,5_2_route,)
-	@$(STAGE) $(QUAD_STAMPS)/5_route $(QUAD_RESULTS)/5_route.odb -- $(QUAD_STAMPS)/5_3_fillcell -- \
-	    $(ORFS) do-5_route do-5_route.sdc
-	@$(STAGE) $(QUAD_STAMPS)/6_1_fill $(QUAD_RESULTS)/6_1_fill.odb -- $(QUAD_STAMPS)/5_route -- \
-	    $(ORFS) do-6_1_fill do-6_1_fill.sdc
-	@$(STAGE) $(QUAD_STAMPS)/6_report $(QUAD_RESULTS)/6_final.def $(QUAD_RESULTS)/6_final.v -- $(QUAD_STAMPS)/6_1_fill -- \
-	    $(ORFS) do-6_final.sdc do-6_report
+	$(call layout_step,QUAD,5_2_route,5_1_grt,)
+	$(call layout_step,QUAD,5_3_fillcell,5_2_route,)
+	$(call layout_stage,QUAD,5_route,$(QUAD_STAMPS)/5_3_fillcell,do-5_route do-5_route.sdc)
+	$(call layout_stage,QUAD,6_1_fill,$(QUAD_STAMPS)/5_route,do-6_1_fill do-6_1_fill.sdc)
+	$(call layout_stage,QUAD,6_report,$(QUAD_STAMPS)/6_1_fill,do-6_final.sdc do-6_report,$(QUAD_FINAL))
 	@$(CHECK_CELLS) -report $(QUAD_REPORTS)/cells.6_final.rpt $(QUAD_RESULTS)/6_final.v > /dev/null || { cat $(QUAD_REPORTS)/cells.6_final.rpt; exit 1; }
-	@$(STAGE) $(QUAD_STAMPS)/6_final_gds $(QUAD_RESULTS)/6_final.gds -- $(QUAD_STAMPS)/6_report -- \
-	    $(ORFS) do-gds
+	$(call layout_stage,QUAD,6_final_gds,$(QUAD_STAMPS)/6_report,do-gds,$(QUAD_RESULTS)/6_final.gds)
 
 # LUMI_QUAD VIEWS
 # The top reads the partition through these files, at stable names under views/.
@@ -146,13 +155,13 @@ define quad_view
 	    $(QUAD_VIEW_SCRIPTS)/spef.tcl -- \
 	    bash -c 'VIEW_LEFS="$(QUAD_VIEW_LEFS)" VIEW_DEF=$(QUAD_RESULTS)/6_final.def VIEW_CAP_FACTOR=$(QUAD_VIEW_CAP_$(1)) \
 	    VIEW_RC_RULES=$(QUAD_RC_RULES) VIEW_SPEF=$(QUAD_VIEWS)/lumi_quad_$(1).spef \
-	    openroad -exit -no_splash -threads $(THREADS) $(QUAD_VIEW_SCRIPTS)/spef.tcl > $(QUAD_BUILD)/logs/spef_$(1).log 2>&1'
+	    openroad -exit -no_splash -threads $(THREADS) $(QUAD_VIEW_SCRIPTS)/spef.tcl > $(QUAD_LOGS)/spef_$(1).log 2>&1'
 	@$(STAGE) $(QUAD_STAMPS)/view_$(1) $(QUAD_VIEWS)/lumi_quad_$(1).lib -- $(QUAD_STAMPS)/spef_$(1) $(QUAD_SDC) \
 	    $(QUAD_VIEW_SCRIPTS)/views.tcl $(QUAD_VIEW_LIBS_$(1)) -- \
 	    bash -c 'VIEW_CORNER=$(1) VIEW_LIBS="$(QUAD_VIEW_LIBS_$(1))" VIEW_DB=$(QUAD_RESULTS)/6_final.odb \
 	    VIEW_CONSTRAINTS=$(QUAD_SDC) VIEWS_DIR=$(QUAD_VIEWS) VIEW_SPEF=$(QUAD_VIEWS)/lumi_quad_$(1).spef \
 	    VIEW_LIBERTY=$(QUAD_VIEWS)/lumi_quad_$(1).lib $(PNR_RUN) -threads $(THREADS) $(QUAD_VIEW_SCRIPTS)/views.tcl \
-	    > $(QUAD_BUILD)/logs/view_$(1).log 2>&1'
+	    > $(QUAD_LOGS)/view_$(1).log 2>&1'
 
 endef
 
@@ -162,7 +171,7 @@ views-quad: route-quad
 	$(foreach corner,$(QUAD_VIEW_CORNERS),$(call quad_view,$(corner)))
 	@$(STAGE) $(QUAD_STAMPS)/view_lef $(QUAD_VIEWS)/lumi_quad.lef -- $(QUAD_STAMPS)/6_report $(QUAD_VIEW_SCRIPTS)/lef.tcl -- \
 	    bash -c 'VIEW_DB=$(QUAD_RESULTS)/6_final.odb VIEW_LEF=$(QUAD_VIEWS)/lumi_quad.lef \
-	    $(PNR_RUN) $(QUAD_VIEW_SCRIPTS)/lef.tcl > $(QUAD_BUILD)/logs/view_lef.log 2>&1'
+	    $(PNR_RUN) $(QUAD_VIEW_SCRIPTS)/lef.tcl > $(QUAD_LOGS)/view_lef.log 2>&1'
 	cp $(QUAD_RESULTS)/6_final.gds $(QUAD_VIEWS)/lumi_quad.gds
 	cp $(QUAD_RESULTS)/6_final.def $(QUAD_VIEWS)/lumi_quad.def
 	cp $(QUAD_RESULTS)/6_final.v $(QUAD_VIEWS)/lumi_quad.v
@@ -212,7 +221,7 @@ PICTURE_PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(
 .PHONY: picture-quad
 picture-quad:
 	PICTURE_LEFS="$(PICTURE_PLATFORM_LEFS) $(HIST_SRAM_LEF)" PICTURE_DEF=$(QUAD_RESULTS)/6_final.def \
-	    PICTURE_RESOLUTION=2.5 PICTURE_PNG=$(LUMI_ROOT)/doc/images/lumi_quad.png $(PICTURE) > $(QUAD_BUILD)/logs/picture.log
+	    PICTURE_RESOLUTION=2.5 PICTURE_PNG=$(LUMI_ROOT)/doc/images/lumi_quad.png $(PICTURE) > $(QUAD_LOGS)/picture.log
 
 .PHONY: picture-top
 picture-top:

@@ -22,7 +22,7 @@ endef
 
 # FOUR-STATE RESET
 # After rst_n, irq, spi_miso and the scan-out pads are never unknown.
-RESET_CHECK_TB = $(LUMI_ROOT)/tests/lumi_top_reset_tb.sv
+RESET_CHECK_TB = $(LUMI_ROOT)/tb/lumi_model_pkg.sv $(LUMI_ROOT)/tests/lumi_top_reset_tb.sv
 RESET_CHECK_DESIGN ?= $(CHECK_RTL)
 RESET_CHECK_NETLIST_DESIGN ?= $(CHECK_NETLISTS)
 
@@ -44,7 +44,7 @@ check-reset-state-netlist:
 # READOUT TIME
 # Bursts over SPI during crossings give the cost of a word and of a frame, and with them the time to read a
 # whole period against a fifth of the next one.
-READOUT_CHECK_TB = $(LUMI_ROOT)/tests/lumi_top_readout_tb.sv
+READOUT_CHECK_TB = $(LUMI_ROOT)/tb/lumi_model_pkg.sv $(LUMI_ROOT)/tests/lumi_top_readout_tb.sv
 READOUT_CHECK_DESIGN ?= $(CHECK_RTL)
 
 READOUT_CHECK_LIST = $(CHECKS_BUILD)/readout.f

@@ -53,6 +53,18 @@ package lumi_model_pkg;
   localparam int FLAG_BUS_ERROR     = 4;
   localparam int FLAG_BLOCKED_READ  = 5;
 
+  // CONTROL VALUES AND STATUS BITS
+  localparam logic [31:0] CONTROL_DP_RESET   = 32'h1;
+  localparam logic [31:0] CONTROL_LINK_RESET = 32'h2;
+  localparam logic [31:0] CONTROL_RUN        = 32'h4;
+  localparam int STATUS_LOCKED       = 0;
+  localparam int STATUS_ACCUMULATING = 1;
+  localparam int STATUS_LINK_UP      = 2;
+  localparam int STATUS_CLEAR_BUSY   = 3;
+  localparam int STATUS_INIT_DONE    = 4;
+  localparam int STATUS_CLEAN        = 5;
+  localparam int STATUS_ACTIVE       = 6;
+
   // NOMINAL CLEAR TIMES IN CORE CYCLES
   localparam int INIT_CYCLES        = 1040;
   localparam int TOP_CLEAR_CYCLES   = 1024;

@@ -17,16 +17,6 @@ module lumi_top_tb;
   localparam int  MAX_SLOTS      = 160;
   localparam int  MAX_BURST      = 16;
 
-  localparam logic [31:0] CONTROL_DP_RESET   = 32'h1;
-  localparam logic [31:0] CONTROL_LINK_RESET = 32'h2;
-  localparam logic [31:0] CONTROL_RUN        = 32'h4;
-
-  localparam int STATUS_LOCKED       = 0;
-  localparam int STATUS_ACCUMULATING = 1;
-  localparam int STATUS_LINK_UP      = 2;
-  localparam int STATUS_CLEAR_BUSY   = 3;
-  localparam int STATUS_CLEAN        = 5;
-
   // STATUS bits that the model times exactly; the others are checked where they cannot be changing
   localparam logic [31:0] STATUS_STABLE = 32'h0000_0043;
   localparam logic [31:0] CLEAR_BITS    = (1 << STATUS_CLEAR_BUSY) | (1 << STATUS_CLEAN);

@@ -2,15 +2,16 @@
 
 module lumi_top_readout_tb;
 
+  import lumi_model_pkg::*;
+
   // SETTINGS
   localparam real CORE_PERIOD_NS = 9.98;
   localparam real ADC_PERIOD_NS  = 24.95;
   localparam real SCK_HALF_NS    = 50.0;     // 10 MHz
   localparam real CS_LEAD_NS     = 100.0;    // spi_cs_n fall to the first rising SCK edge
   localparam real CS_GAP_NS      = 400.0;    // shortest spi_cs_n high time
-  localparam int  BUNCHES        = 3564;
   localparam int  ORBITS         = 8;        // PERIOD_ORBITS of the simulated periods
-  localparam int  HIST_SHIFT     = 2;
+  localparam int  BIN_SHIFT      = 2;        // HIST_SHIFT of every partition
 
   // The host reads one period as one burst per partition and one for the per-bunch window.
   localparam int  HIST_WORDS     = 1024;     // one partition's inactive buffer
@@ -21,32 +22,6 @@ module lumi_top_readout_tb;
   // Simulated bursts: two lengths, so that the frame overhead and the cost of a word are both measured
   localparam int  SHORT_BURST = 12;
   localparam int  LONG_BURST  = 28;
-
-  // BUS MAP
-  localparam int unsigned CONTROL        = 'h00004;
-  localparam int unsigned STATUS         = 'h00008;
-  localparam int unsigned FLAGS          = 'h0000C;
-  localparam int unsigned IRQ_ENABLE     = 'h00010;
-  localparam int unsigned PERIOD_ORBITS  = 'h00018;
-  localparam int unsigned PERIOD_NUMBER  = 'h00024;
-  localparam int unsigned PERIOD_INFO    = 'h0002C;
-  localparam int unsigned BUNCH_WINDOW   = 'h10000;
-  localparam int unsigned QUAD_WINDOW    = 'h20000;
-  localparam int unsigned QUAD_SIZE      = 'h04000;
-  localparam int unsigned QUAD_SHIFT     = 'h0008;
-  localparam int unsigned QUAD_THRESHOLD = 'h0030;
-  localparam int unsigned QUAD_HISTOGRAM = 'h2000;
-
-  localparam logic [31:0] CONTROL_DP_RESET = 32'h1;
-  localparam logic [31:0] CONTROL_RUN      = 32'h4;
-  localparam int FLAG_PERIOD_READY   = 0;
-  localparam int FLAG_OVERRUN        = 1;
-  localparam int FLAG_LINK_ERROR     = 2;
-  localparam int FLAG_BUS_ERROR      = 4;
-  localparam int FLAG_BLOCKED_READ   = 5;
-  localparam int STATUS_ACCUMULATING = 1;
-  localparam int STATUS_LINK_UP      = 2;
-  localparam int STATUS_ACTIVE       = 6;
 
   // PINS
   logic        clk_core = 1'b0;
@@ -138,7 +113,7 @@ module lumi_top_readout_tb;
       bit coincidence;
       for (int channel = 0; channel < 16; channel++) begin
         int energy = energy_of(code_of(channel, bunch));
-        int bin = energy >> HIST_SHIFT;
+        int bin = energy >> BIN_SHIFT;
         if (bin > 255)
           bin = 255;
         expected_histogram[channel][bin] += ORBITS;
@@ -324,8 +299,8 @@ module lumi_top_readout_tb;
     repeat (4)
       thresholds.push_back(32'd1);
     for (int q = 0; q < 4; q++) begin
-      write_register(QUAD_WINDOW + q * QUAD_SIZE + QUAD_SHIFT, HIST_SHIFT);
-      spi_frame(8'h02, QUAD_WINDOW + q * QUAD_SIZE + QUAD_THRESHOLD, thresholds, 0, unused);
+      write_register(QUAD_WINDOW + q * QUAD_WINDOW_SIZE + HIST_SHIFT, BIN_SHIFT);
+      spi_frame(8'h02, QUAD_WINDOW + q * QUAD_WINDOW_SIZE + THRESHOLD_BASE, thresholds, 0, unused);
     end
     write_register(IRQ_ENABLE, 32'h1 << FLAG_PERIOD_READY);
     write_register(CONTROL, CONTROL_RUN);
@@ -357,7 +332,7 @@ module lumi_top_readout_tb;
     for (int q = 0; q < 4; q++) begin
       int count = (q % 2 == 0) ? SHORT_BURST : LONG_BURST;
       int first = 1024 * inactive + 256 * (q % 3) + 256 - 8;
-      read_burst(QUAD_WINDOW + q * QUAD_SIZE + QUAD_HISTOGRAM + 4 * first, count, words);
+      read_burst(QUAD_WINDOW + q * QUAD_WINDOW_SIZE + HISTOGRAM_BASE + 4 * first, count, words);
       foreach (words[j]) begin
         int word = first + j;
         int channel = 4 * q + (word % 1024) / 256;

@@ -2,6 +2,8 @@
 
 module lumi_top_reset_tb;
 
+  import lumi_model_pkg::*;
+
   // SETTINGS
   localparam real CORE_PERIOD_NS = 9.98;
   localparam real ADC_PERIOD_NS  = 24.95;
@@ -10,9 +12,6 @@ module lumi_top_reset_tb;
   localparam real ASSERT_NS      = 20.0;    // outputs are watched from this long after rst_n falls
   localparam int  WATCH_CYCLES   = 1500;    // covers the SRAM clear after reset
   localparam real TIME_LIMIT_NS  = 200000.0;
-
-  localparam logic [31:0] ID_VALUE = 32'h4C55_4D49;
-  localparam int          STATUS_INIT_DONE = 4;
 
   // PINS
   logic        clk_core = 1'b0;
@@ -150,12 +149,12 @@ module lumi_top_reset_tb;
     repeat (WATCH_CYCLES) @(posedge clk_core);
 
     // a frame after reset shows that the chip runs and that spi_miso stays known while it shifts
-    spi_read(24'h000000, value);
+    spi_read(24'(ID), value);
     if (value !== ID_VALUE) begin
       errors++;
       $display("RESET CHECK FAIL ID read %h, expected %h", value, ID_VALUE);
     end
-    spi_read(24'h000008, value);
+    spi_read(24'(STATUS), value);
     if ($isunknown(value) || !value[STATUS_INIT_DONE]) begin
       errors++;
       $display("RESET CHECK FAIL STATUS read %h, INIT_DONE expected", value);

@@ -4,30 +4,43 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SCAN ENABLE NET
+# The caller sets scan_enable_source to port, for the net of the scan_en pin, or to pad, for the core side of the
+# scan_en pad at the chip top.
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL"} {
-    error "scan_swap: the design has no scan_en port"
+    error "scan_swap: the design has no scan_en pin"
 }
-set enable_net [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-    set enable_net [odb::dbNet_create $block scan_en]
-    $enable_port connect $enable_net
+if {$::scan_enable_source eq "pad"} {
+    set enable_net NULL
+    foreach iterm [[$enable_port getNet] getITerms] {
+        set core_side [[$iterm getInst] findITerm p2c]
+        if {[[$iterm getMTerm] getName] eq "pad" && $core_side ne "NULL"} {
+            set enable_net [$core_side getNet]
+        }
+    }
+    if {$enable_net eq "NULL"} {
+        error "scan_swap: no pad drives scan_en into the core"
+    }
+} else {
+    set enable_net [$enable_port getNet]
+    if {$enable_net eq "NULL"} {
+        set enable_net [odb::dbNet_create $block scan_en]
+        $enable_port connect $enable_net
+    }
 }
 
 # SWAP
-# The twin has two more pins, so each flop is made anew under its own name with its nets carried over. Until the
-# chains are stitched by location, each scan input reads the flop's own output, as a stitched chain reads its
-# neighbour's. Reading the D net instead would put the scan input's longer setup on every functional path.
-set plain_flops {}
-foreach inst [$block getInsts] {
-    if {[dict exists $::scan_twins [[$inst getMaster] getName]]} {
-        lappend plain_flops $inst
-    }
-}
+# The scan twin has two pins more, which dbInst swapMaster refuses, so each flop is made anew under its own name
+# with its connections. Until the chains are stitched by location, each scan input reads the flop's own output,
+# as a stitched chain reads its neighbour's. Reading the D net instead would put the scan input's longer setup on
+# every functional path, so D is taken only for a flop with no Q net, and only where the caller sets
+# scan_input_fallback to d. With none, such a flop keeps its scan input open.
 set swapped [dict create]
 set open_inputs 0
-foreach inst $plain_flops {
-    set twin [dict get $::scan_twins [[$inst getMaster] getName]]
+foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $::scan_twins $plain]} continue
+    set twin [dict get $::scan_twins $plain]
     set master [$db findMaster $twin]
     if {$master eq "NULL"} {
         error "scan_swap: no master $twin"
@@ -41,17 +54,22 @@ foreach inst $plain_flops {
         }
     }
     odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block $master $name]
-    foreach {pin net} $connections {
-        [$scan_flop findITerm $pin] connect $net
+    set scan_inst [odb::dbInst_create $block $master $name]
+    if {$scan_inst eq "NULL"} {
+        error "scan_swap: could not make $name a $twin"
     }
-    [$scan_flop findITerm SCE] connect $enable_net
+    foreach {pin net} $connections {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $enable_net
     if {[dict exists $connections Q]} {
-        [$scan_flop findITerm SCD] connect [dict get $connections Q]
-    } elseif {[dict exists $connections D]} {
-        [$scan_flop findITerm SCD] connect [dict get $connections D]
-    } else {
-        incr open_inputs
+        [$scan_inst findITerm SCD] connect [dict get $connections Q]
+    } elseif {$::scan_input_fallback eq "d"} {
+        if {[dict exists $connections D]} {
+            [$scan_inst findITerm SCD] connect [dict get $connections D]
+        } else {
+            incr open_inputs
+        }
     }
     dict incr swapped $twin
 }

@@ -57,7 +57,8 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 # cells are legal and overshoots the planned utilization. The resize step repairs them instead.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_quad/place_checks.tcl
-export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_quad/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/common/place_report.tcl
+export PLACE_REPORT_PATHS = 5
 
 # CLOCK TREE
 # The kit limits fanout to 8 on clock nets too, so leaf clusters hold 8 sinks at most. The flags stand in full

@@ -1,5 +1,7 @@
 # SCAN FLOPS
 # The flops become scan flops before the grid is built, so that the placement sees their final size.
+set ::scan_enable_source port
+set ::scan_input_fallback d
 source $::env(LUMI_ROOT)/flow/common/scan_swap.tcl
 
 set block [ord::get_db_block]

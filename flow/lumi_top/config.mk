@@ -59,7 +59,10 @@ export GPL_TIMING_DRIVEN = 0
 # The top's scan segments are stitched by location after a first placement, ahead of the partitions' chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LUMI_ROOT)/flow/lumi_top/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_top/trees.tcl
-export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_top/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/common/place_report.tcl
+export PLACE_REPORT_ENDPOINTS = 5
+export PLACE_REPORT_PATHS = 2
+export PLACE_REPORT_FIELDS = fanout capacitance slew
 
 # CLOCK TREE
 # The kit limits fanout to 8 on clock nets too, so leaf clusters hold 8 sinks at most. The trunks from the pads

@@ -1,6 +1,9 @@
 # SCAN FLOPS
-# The flops become scan flops before the grid is built, so that the placement sees their final size.
-source $::env(LUMI_ROOT)/flow/lumi_top/scan_swap.tcl
+# The flops become scan flops before the grid is built, so that the placement sees their final size. At the chip
+# top the enable is the core side of the scan_en pad, not the pin itself.
+set ::scan_enable_source pad
+set ::scan_input_fallback none
+source $::env(LUMI_ROOT)/flow/common/scan_swap.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

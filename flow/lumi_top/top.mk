@@ -64,73 +64,57 @@ synth-top: cells quad-views-top
 	@$(CHECK_CELLS) -report $(TOP_REPORTS)/cells.synth.rpt $(TOP_NETLIST)
 
 # LUMI_TOP LAYOUT
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LUMI_ROOT)/flow/lumi_top/config.mk \
-    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_LOGS) \
-    REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
-TOP_FLOW_FILES = $(LUMI_ROOT)/flow/lumi_top/config.mk $(LUMI_ROOT)/tools/tools.mk $(LUMI_CELLS)/dont_use.txt \
-    $(LUMI_CELLS)/clock_buffers.txt $(wildcard $(LUMI_ROOT)/flow/common/*.tcl) \
+TOP_CONFIG := $(LUMI_ROOT)/flow/lumi_top/config.mk
+TOP_FLOW_FILES = $(TOP_CONFIG) $(LAYOUT_FILES) \
     $(TOP_QUAD_VIEWS)/lumi_quad.lef $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
-
-# $(1) step of the flow, $(2) the step before, $(3) the step's own scripts
-define top_step
-	@$(STAGE) $(TOP_STAMPS)/$(1) $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(1).def -- $(TOP_STAMPS)/$(2) $(TOP_FLOW_FILES) $(3) -- \
-	    bash -c '$(TOP_ORFS) do-$(1) && DEF_INPUT=$(TOP_RESULTS)/$(1).odb DEF_OUTPUT=$(TOP_RESULTS)/$(1).def $(WRITE_DEF) > $(TOP_LOGS)/$(1).def.log'
-	@$(CHECK_CELLS) -report $(TOP_REPORTS)/cells.$(1).rpt $(TOP_RESULTS)/$(1).def > /dev/null || { cat $(TOP_REPORTS)/cells.$(1).rpt; exit 1; }
-
-endef
+TOP_FINAL = $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v
 
 .PHONY: floorplan-top
 floorplan-top: synth-top
 	mkdir -p $(TOP_LOGS)
-	@$(STAGE) $(TOP_STAMPS)/1_2_yosys $(TOP_RESULTS)/1_2_yosys.v -- $(TOP_NETLIST) $(TOP_SDC) -- $(TOP_ORFS) do-yosys
-	$(call top_step,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_top/synth_checks.tcl)
-	$(call top_step,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,outline.tcl pads.tcl floorplan.tcl scan_swap.tcl fence_followers.tcl layers.tcl tracks.tcl))
-	$(call top_step,2_2_floorplan_macro,2_1_floorplan,)
-	$(call top_step,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_top/rows.tcl)
-	$(call top_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,pdn.tcl pdn_checks.tcl tm2_spacing.tcl))
-	@$(STAGE) $(TOP_STAMPS)/2_floorplan $(TOP_RESULTS)/2_floorplan.odb -- $(TOP_STAMPS)/2_4_floorplan_pdn -- \
-	    $(TOP_ORFS) do-2_floorplan do-2_floorplan.sdc
+	$(call layout_stage,TOP,1_2_yosys,$(TOP_NETLIST) $(TOP_SDC),do-yosys,$(TOP_RESULTS)/1_2_yosys.v)
+	$(call layout_step,TOP,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_top/synth_checks.tcl)
+	$(call layout_step,TOP,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,outline.tcl pads.tcl floorplan.tcl fence_followers.tcl layers.tcl tracks.tcl))
+	$(call layout_step,TOP,2_2_floorplan_macro,2_1_floorplan,)
+	$(call layout_step,TOP,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_top/rows.tcl)
+	$(call layout_step,TOP,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,pdn.tcl pdn_checks.tcl tm2_spacing.tcl))
+	$(call layout_stage,TOP,2_floorplan,$(TOP_STAMPS)/2_4_floorplan_pdn,do-2_floorplan do-2_floorplan.sdc)
 
 .PHONY: place-top
 place-top: floorplan-top
-	$(call top_step,3_1_place_gp_skip_io,2_floorplan,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,scan_stitch.tcl clock_sources.tcl))
-	$(call top_step,3_2_place_iop,3_1_place_gp_skip_io,)
-	$(call top_step,3_3_place_gp,3_2_place_iop,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,trees.tcl place_checks.tcl))
+	$(call layout_step,TOP,3_1_place_gp_skip_io,2_floorplan,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,scan_stitch.tcl clock_sources.tcl))
+	$(call layout_step,TOP,3_2_place_iop,3_1_place_gp_skip_io,)
+	$(call layout_step,TOP,3_3_place_gp,3_2_place_iop,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,trees.tcl place_checks.tcl))
 	$(MAKE) --no-print-directory check-floorplan-top
 
 # Repair and legalization finish the placement, and the timing report at its end is the placed WNS.
 .PHONY: placed-top
 placed-top: place-top
-	$(call top_step,3_4_place_resized,3_3_place_gp,)
-	$(call top_step,3_5_place_dp,3_4_place_resized,$(LUMI_ROOT)/flow/lumi_top/place_report.tcl)
-	@$(STAGE) $(TOP_STAMPS)/3_place $(TOP_RESULTS)/3_place.odb -- $(TOP_STAMPS)/3_5_place_dp -- \
-	    $(TOP_ORFS) do-3_place do-3_place.sdc
+	$(call layout_step,TOP,3_4_place_resized,3_3_place_gp,)
+	$(call layout_step,TOP,3_5_place_dp,3_4_place_resized,)
+	$(call layout_stage,TOP,3_place,$(TOP_STAMPS)/3_5_place_dp,do-3_place do-3_place.sdc)
 	@grep -E '^(placed|worst|tns)' $(TOP_REPORTS)/place_timing.rpt
 
 # The clock tree step reads the constraints again once the tree stands, then repairs setup and hold.
 .PHONY: cts-top
 cts-top: placed-top
-	$(call top_step,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,clock_trunk.tcl cts.tcl trunk_balance.tcl pin_repair.tcl clock_sources.tcl fence_followers.tcl))
-	@$(STAGE) $(TOP_STAMPS)/4_cts $(TOP_RESULTS)/4_cts.odb -- $(TOP_STAMPS)/4_1_cts -- $(TOP_ORFS) do-4_cts
+	$(call layout_step,TOP,4_1_cts,3_place,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,clock_trunk.tcl cts.tcl trunk_balance.tcl pin_repair.tcl clock_sources.tcl fence_followers.tcl))
+	$(call layout_stage,TOP,4_cts,$(TOP_STAMPS)/4_1_cts,do-4_cts)
 
 # Global routing comes first on its own, so that a run can be judged by its overflow and slack before the long
 # detailed routing starts.
 .PHONY: grt-top
 grt-top: cts-top
-	$(call top_step,5_1_grt,4_cts,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,grt_fences.tcl fence_followers.tcl))
+	$(call layout_step,TOP,5_1_grt,4_cts,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,grt_fences.tcl fence_followers.tcl))
 
 .PHONY: route-top
 route-top: grt-top
-	$(call top_step,5_2_route,5_1_grt,$(LUMI_ROOT)/flow/lumi_top/route_eco.tcl)
-	$(call top_step,5_3_fillcell,5_2_route,)
-	@$(STAGE) $(TOP_STAMPS)/5_route $(TOP_RESULTS)/5_route.odb -- $(TOP_STAMPS)/5_3_fillcell -- \
-	    $(TOP_ORFS) do-5_route do-5_route.sdc
-	@$(STAGE) $(TOP_STAMPS)/6_1_fill $(TOP_RESULTS)/6_1_fill.odb -- $(TOP_STAMPS)/5_route -- \
-	    $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
-	@$(STAGE) $(TOP_STAMPS)/6_report $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v -- $(TOP_STAMPS)/6_1_fill -- \
-	    $(TOP_ORFS) do-6_final.sdc do-6_report
-	@$(STAGE) $(TOP_STAMPS)/6_final_gds $(TOP_RESULTS)/6_final.gds -- $(TOP_STAMPS)/6_report -- \
-	    $(TOP_ORFS) do-gds
+	$(call layout_step,TOP,5_2_route,5_1_grt,$(LUMI_ROOT)/flow/lumi_top/route_eco.tcl)
+	$(call layout_step,TOP,5_3_fillcell,5_2_route,)
+	$(call layout_stage,TOP,5_route,$(TOP_STAMPS)/5_3_fillcell,do-5_route do-5_route.sdc)
+	$(call layout_stage,TOP,6_1_fill,$(TOP_STAMPS)/5_route,do-6_1_fill do-6_1_fill.sdc)
+	$(call layout_stage,TOP,6_report,$(TOP_STAMPS)/6_1_fill,do-6_final.sdc do-6_report,$(TOP_FINAL))
+	$(call layout_stage,TOP,6_final_gds,$(TOP_STAMPS)/6_report,do-gds,$(TOP_RESULTS)/6_final.gds)
 
 # FLOORPLAN CHECK
 TOP_CHECK_GAPS = tclsh $(LUMI_ROOT)/flow/lumi_top/check_gaps.tcl

@@ -1,32 +1,16 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: scan_chain_cases.tcl NETLIST.v FOLDER"
-    exit 2
-}
-lassign $argv netlist folder
-
-set handle [open $netlist r]
-set text [read $handle]
-close $handle
+source [file join [file dirname [info script]] scan_netlist.tcl]
 
 # DRIVERS
 # Each net's driving flop or buffer, and where each flop's scan input connection stands in the text
 set drivers [dict create]
 set scan_inputs [dict create]
-set connection {\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+|[^\s()]+)\s*\)}
-foreach range [regexp -all -indices -inline {(?w)^\s*sg13g2_[a-z0-9_]+\s+(?:\\\S+|\S+)\s*\([^;]*\);} $text] {
-    set statement [string range $text {*}$range]
-    regexp {^\s*(\S+)\s+(\\\S+|\S+)} $statement -> master instance
-    set pins [dict create]
-    foreach {match pin net} [regexp -all -inline $connection $statement] {
-        dict set pins $pin $net
-    }
+foreach cell $cells {
+    lassign $cell master instance pins scan_span
     if {[dict exists $pins SCD]} {
         dict set drivers [dict get $pins Q] [list flop $instance]
-        regexp -indices {\.SCD\s*\(\s*(?:\\\S+|[^\s()]+)\s*\)} $statement scan_range
-        dict set scan_inputs $instance [list [dict get $pins SCD] [expr {[lindex $range 0] + [lindex $scan_range 0]}] \
-            [expr {[lindex $range 0] + [lindex $scan_range 1]}]]
+        dict set scan_inputs $instance [list [dict get $pins SCD] {*}$scan_span]
     } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
         dict set drivers [dict get $pins X] [list buffer [dict get $pins A]]
     }
@@ -47,18 +31,6 @@ while {[dict exists $drivers $net]} {
 if {[llength $chain] < 800} {
     puts stderr "scan_chain_cases: chain 0 has only [llength $chain] flops"
     exit 2
-}
-
-proc write_case {path edits} {
-    global text
-    set copy $text
-    foreach edit [lsort -integer -decreasing -index 0 $edits] {
-        lassign $edit first last replacement
-        set copy [string replace $copy $first $last $replacement]
-    }
-    set handle [open $path w]
-    puts -nonewline $handle $copy
-    close $handle
 }
 
 # CASES

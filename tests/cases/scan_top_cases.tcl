@@ -1,34 +1,17 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: scan_top_cases.tcl NETLIST.v FOLDER"
-    exit 2
-}
-lassign $argv netlist folder
-
-set handle [open $netlist r]
-set text [read $handle]
-close $handle
+source [file join [file dirname [info script]] scan_netlist.tcl]
 
 # DRIVERS
 # Each net's driver among the scan flops, the plain hop flops and the buffers, inverters and delay cells of
 # repair, and where each scan flop's scan input connection stands in the text
 set drivers [dict create]
 set scan_inputs [dict create]
-set name {\\\S+|[^\s(),{}]+}
-set connection "\\.(\[A-Za-z_\]\[A-Za-z0-9_\]*)\\s*\\(\\s*($name)\\s*\\)"
-foreach range [regexp -all -indices -inline {(?w)^\s*sg13g2_[a-z0-9_]+\s+(?:\\\S+|\S+)\s*\([^;]*\);} $text] {
-    set statement [string range $text {*}$range]
-    regexp {^\s*(\S+)\s+(\\\S+|\S+)} $statement -> master instance
-    set pins [dict create]
-    foreach {match pin net} [regexp -all -inline $connection $statement] {
-        dict set pins $pin $net
-    }
+foreach cell $cells {
+    lassign $cell master instance pins scan_span
     if {[dict exists $pins SCD] && [dict exists $pins Q]} {
         dict set drivers [dict get $pins Q] [list flop $instance [dict get $pins SCD]]
-        regexp -indices {\.SCD\s*\(\s*(?:\\\S+|[^\s()]+)\s*\)} $statement scan_range
-        dict set scan_inputs $instance [list [dict get $pins SCD] [expr {[lindex $range 0] + [lindex $scan_range 0]}] \
-            [expr {[lindex $range 0] + [lindex $scan_range 1]}]]
+        dict set scan_inputs $instance [list [dict get $pins SCD] {*}$scan_span]
     } elseif {[regexp {^sg13g2_dfrbpq?_\d+$} $master] && [dict exists $pins Q]} {
         dict set drivers [dict get $pins Q] [list hop $instance [dict get $pins D]]
     } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} $master] && [dict exists $pins A]} {
@@ -63,9 +46,7 @@ if {[llength $segment] < 400} {
 # other's scan input, and the flop after each takes the other's output.
 set cut [lindex $segment 299]
 lassign [dict get $scan_inputs $cut] net first last
-set handle [open [file join $folder scan_top_cut.v] w]
-puts -nonewline $handle [string replace $text $first $last ".SCD()"]
-close $handle
+write_case [file join $folder scan_top_cut.v] [list [list $first $last ".SCD()"]]
 puts "scan_top_cut.v: scan input of $cut opened, [llength $segment] flops in the top segment of chain 0"
 
 set near [lindex $segment 99]
@@ -75,13 +56,7 @@ foreach target {99 109 98 108} source {109 99 108 98} {
     lassign [dict get $scan_inputs [lindex $segment $target]] net first last
     lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $segment $source]] 0] )"]
 }
-set copy $text
-foreach edit [lsort -integer -decreasing -index 0 $edits] {
-    set copy [string replace $copy {*}$edit]
-}
-set handle [open [file join $folder scan_top_order.v] w]
-puts -nonewline $handle $copy
-close $handle
+write_case [file join $folder scan_top_order.v] $edits
 set handle [open [file join $folder scan_top_order.flops] w]
 puts $handle [join [lmap flop [list $near $far] {string trimleft $flop \\}] "\n"]
 close $handle

@@ -21,5 +21,17 @@ report_worst_slack -max -digits 3 >> $report_file
 report_tns -max -digits 3 >> $report_file
 report_tns -min -digits 3 >> $report_file
 report_worst_slack -min -digits 3 >> $report_file
-report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3 >> $report_file
-report_checks -path_delay max -corner slow -group_path_count 2 -fields {fanout capacitance slew} -digits 3 >> $report_file
+
+# WORST PATHS
+# PLACE_REPORT_PATHS paths are given in full, with the PLACE_REPORT_FIELDS columns where that is set. Where
+# PLACE_REPORT_ENDPOINTS is set, a list of that many worst endpoints comes first.
+if {[info exists ::env(PLACE_REPORT_ENDPOINTS)]} {
+    report_checks -path_delay max -corner slow -group_path_count $::env(PLACE_REPORT_ENDPOINTS) -format end \
+        -digits 3 >> $report_file
+}
+set fields {}
+if {[info exists ::env(PLACE_REPORT_FIELDS)]} {
+    set fields [list -fields $::env(PLACE_REPORT_FIELDS)]
+}
+report_checks -path_delay max -corner slow -group_path_count $::env(PLACE_REPORT_PATHS) {*}$fields -digits 3 \
+    >> $report_file
