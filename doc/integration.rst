@@ -385,24 +385,24 @@ partition's input pins and beside each gate that a partition output drives.
 Open items
 ----------
 
-Glauconite-LUMI is not signed off. The last whole sign-off of the top (commit b87a7c4) ends ``SIGNOFF OPEN`` and the
-partition's (commit d2de87b) ``SIGNOFF PASS``. What stays open is listed below with its reason. The first three
-items stand in the sign-off's pending list.
+Glauconite-LUMI is not signed off. The whole sign-off of both levels at one commit is named in the README: the
+partition gives ``SIGNOFF PASS`` and the top ``SIGNOFF OPEN`` with one row in sign-off's pending list, a ``tool:`` row:
 
-- The constraint check of the top, in the early and the whole run, counts 56 ADC pins as unconstrained output
-  endpoints. They were inout only because the scan outputs shared one ADC vector with the other channels. Commit
-  275f208 made every channel a port of its own, with only ``adc_ch02`` and ``adc_ch03`` inout, but no whole run of
-  the top has been made since, and the pending rows still name the old vector.
-- In shift mode the tester's 5 pF on the eight scan outputs exceeds the 2.4 pF that the drive-8 driving cell
-  allows, which an inout pin also needs. The pads themselves drive that load within their tables.
-- OpenROAD's ``check_placement`` stops with an internal error on the top's split rows, so sign-off's placement
-  check gives no verdict (a ``tool:`` row). The router's own check of the same database (``make
-  check-placement-top``) finds no fault and stands in.
+- In shift mode the tester's 5 pF on the eight scan outputs ``adc_ch02`` and ``adc_ch03`` is held against the
+  2.4 pF that the drive-8 driving cell of those inout ports allows. Sign-off needs that driving cell on every input
+  and inout port in every mode and can't be told that the chip drives these pins in shift mode.
+  ``make check-scan-out-pads`` stands in: every scan-out pad drives the load within its own delay and transition
+  tables at every corner.
+
+Other open points:
+
 - The hand-off SPEF of the top comes from the project's extraction, not from sign-off's own, and no SPEF models the
   fill.
 - The partition's mode files resolve the port budgets' reference register at the slow corner alone.
 - The Metal5 fill over the partitions goes against the rule that nothing lies below TopMetal1 inside a partition's
-  outline (section What the top must not do). Sign-off's DRC of the filled GDS at commit b87a7c4 counted no marker
+  outline (section What the top must not do). It is there because the partitions and SRAMs carry almost no Metal5
+  and the 800 um density windows over them stay under the kit's 25% minimum without it. The clean cure is Metal5
+  fill in the partition's own flow, which needs a new partition layout and its sign-off. Sign-off's DRC of the filled GDS at commit b87a7c4 counted no marker
   with it, and left uncounted one ``M5.d`` marker inside a partition (lumi_top sign-off, second whole run).
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. The GDS difference was not traced.

@@ -25,16 +25,16 @@ lumi_top,bench_cycles,149082
 lumi_top,bench_lost_samples,0
 lumi_top,bench_workload_end_ns,639254
 lumi_top,bench_workload_start_ns,469534
-lumi_top,cell_area_um2,445154
-lumi_top,core_area_um2,6.65534e+06
+lumi_top,cell_area_um2,451045
+lumi_top,core_area_um2,8.38485e+06
 lumi_top,die_area_um2,1.30755e+07
 lumi_top,excepted_endpoints,9101
 lumi_top,exceptions,23
-lumi_top,hold_slack_ns,0.079115
+lumi_top,hold_slack_ns,0.089731
 lumi_top,max_delays_ns,209.9
 lumi_top,period_ns,9.98
-lumi_top,power_mw,90.6475
-lumi_top,setup_slack_ns,1.13419
-lumi_top,synth_cells,13478
+lumi_top,power_mw,91.436
+lumi_top,setup_slack_ns,1.37389
+lumi_top,synth_cells,13439
 lumi_top,timed_endpoints,26346
-lumi_top,wire_length_um,2.2374e+06
+lumi_top,wire_length_um,2.28591e+06
