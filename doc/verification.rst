@@ -147,10 +147,8 @@ time (``make test-scan-sim-check`` for the partition, in CI, and ``make test-sca
 Mutants and coverage
 --------------------
 
-Sign-off's mutant and coverage checks pass on both levels. The figures below come from
-``signoff run signoff/lumi_quad.toml --only lock,design,bench,coverage,mutants --out build/so_quad_fn2`` and
-``signoff run signoff/lumi_top.toml --only lock,design,bench,coverage,mutants --out build/so_top_fn``. Coverage did
-not change with the new runs.
+Sign-off's mutant and coverage checks pass on both levels. The figures below come from the whole sign-off of both
+levels in ``make signoff`` at commit ec1c3a7. Coverage did not change with the new runs.
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +169,10 @@ not change with the new runs.
      - 99.5%
      - 98.0%
 
-Before these runs the top's mutant check did not build (``--out build/so_top_before``): the mutated top is a flat
-netlist without the pad ring's lint waivers, and ``tb/lumi_top_tb.vlt`` waived the pad drivers of every input but
-the ADC channel ports. A copy of the sources with only that waiver added (``--out build/so_top_before_vlt``) caught
-28 of 30 and 19 of 20 at the top, and the partition as it was (``--out build/so_quad_before``) 29 of 30 and 20 of
-20.
+Before these runs the top's mutant check did not build, in a sign-off run limited to the function checks at commit
+275f208: the mutated top is a flat netlist without the pad ring's lint waivers, and ``tb/lumi_top_tb.vlt`` waived the
+pad drivers of every input but the new ADC channel ports. The same run on a copy with only that waiver added caught
+28 of 30 and 19 of 20 at the top, and the partition as it was 29 of 30 and 20 of 20.
 
 The new runs catch these former survivors:
 

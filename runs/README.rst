@@ -195,6 +195,28 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router)
      - 451,050
      - ``top_clock_1.rst``
+   * - quad-final-5
+     - lumi_quad
+     - ec1c3a7
+     - GDS and views, whole sign-off PASS in ``make signoff``
+     - +0.574
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 321,766
+     - ``top_signoff_3.rst``
+   * - top-final-4
+     - lumi_top
+     - ec1c3a7
+     - filled GDS, whole sign-off OPEN on one tool row, in ``make signoff``
+     - +1.374 (func), +2.749 (shift)
+     - 0
+     - +0.090
+     - 0
+     - 0 (router); kit deck with density clean
+     - 451,045
+     - ``top_signoff_3.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
