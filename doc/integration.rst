@@ -406,5 +406,5 @@ Other open points:
   with it, and left uncounted one ``M5.d`` marker inside a partition (lumi_top sign-off, second whole run).
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. The GDS difference was not traced.
-- The ``make signoff`` and ``make handoff`` runs named in the README were trials with short sign-off runs, not a
-  release run.
+- The ``make handoff`` time in the README comes from a trial run with short sign-off runs. ``make signoff`` was run
+  whole at commit ec1c3a7.
