@@ -217,6 +217,17 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router); kit deck with density clean
      - 451,045
      - ``top_signoff_3.rst``
+   * - release-1
+     - both
+     - 10fb3fc
+     - ``signoff run --release``: partition PASS, top FAIL on the one tool row
+     - as top-final-4
+     - 0
+     - as top-final-4
+     - -
+     - 0
+     - as top-final-4
+     - ``release_1.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
