@@ -232,8 +232,8 @@ picture-top:
 	    PICTURE_PNG=$(LUMI_ROOT)/doc/images/lumi_top.png $(PICTURE) > $(BUILD)/lumi_top/logs/picture.log
 
 # PLACEMENT CHECK OF THE TOP
-# Stands in for sign-off's placement check, whose OpenROAD session stops with an internal error on the top's split
-# rows; the router's own check reads the same final database.
+# The router's own placement check of the final database, beside sign-off's. It stood in while sign-off's check
+# stopped with an internal error on the top's former split rows.
 .PHONY: check-placement-top
 check-placement-top:
 	PLACEMENT_DB=$(BUILD)/lumi_top/results/6_final.odb $(PNR_RUN) $(LUMI_ROOT)/flow/common/check_placement.tcl \
