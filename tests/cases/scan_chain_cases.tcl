@@ -50,16 +50,4 @@ write_case [file join $folder scan_swap.v] [list [list $near_first $near_last ".
     [list $far_first $far_last ".SCD($near_net )"]]
 puts "scan_swap.v: scan inputs of $near and $far swapped"
 
-# Each of the two flops takes the other's scan input, and the flop after each takes the other's output.
-set near [lindex $chain 249]
-set far [lindex $chain 259]
-set edits {}
-foreach target {249 259 248 258} source {259 249 258 248} {
-    lassign [dict get $scan_inputs [lindex $chain $target]] net first last
-    lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $chain $source]] 0] )"]
-}
-write_case [file join $folder scan_order.v] $edits
-set handle [open [file join $folder scan_order.flops] w]
-puts $handle [join [lmap flop [list $near $far] {string trimleft $flop \\}] "\n"]
-close $handle
-puts "scan_order.v: $near and $far exchanged"
+write_exchange $chain 249 259 $scan_inputs $folder scan_order

@@ -40,3 +40,21 @@ proc write_case {path edits} {
     puts -nonewline $handle $copy
     close $handle
 }
+
+# A copy of the netlist in which the flops at places NEAR and FAR of a chain, listed from its end, exchange places:
+# each takes the other's scan input, and the flop after each takes the other's output. The chain keeps its length,
+# and a file beside the case names the two flops.
+proc write_exchange {chain near far scan_inputs folder case} {
+    set edits {}
+    foreach target [list $near $far [expr {$near - 1}] [expr {$far - 1}]] \
+            source [list $far $near [expr {$far - 1}] [expr {$near - 1}]] {
+        lassign [dict get $scan_inputs [lindex $chain $target]] net first last
+        lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $chain $source]] 0] )"]
+    }
+    write_case [file join $folder $case.v] $edits
+    set flops [list [lindex $chain $near] [lindex $chain $far]]
+    set handle [open [file join $folder $case.flops] w]
+    puts $handle [join [lmap flop $flops {string trimleft $flop \\}] "\n"]
+    close $handle
+    puts "$case.v: [join $flops { and }] exchanged"
+}

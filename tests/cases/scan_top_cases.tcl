@@ -49,15 +49,4 @@ lassign [dict get $scan_inputs $cut] net first last
 write_case [file join $folder scan_top_cut.v] [list [list $first $last ".SCD()"]]
 puts "scan_top_cut.v: scan input of $cut opened, [llength $segment] flops in the top segment of chain 0"
 
-set near [lindex $segment 99]
-set far [lindex $segment 109]
-set edits {}
-foreach target {99 109 98 108} source {109 99 108 98} {
-    lassign [dict get $scan_inputs [lindex $segment $target]] net first last
-    lappend edits [list $first $last ".SCD([lindex [dict get $scan_inputs [lindex $segment $source]] 0] )"]
-}
-write_case [file join $folder scan_top_order.v] $edits
-set handle [open [file join $folder scan_top_order.flops] w]
-puts $handle [join [lmap flop [list $near $far] {string trimleft $flop \\}] "\n"]
-close $handle
-puts "scan_top_order.v: $near and $far exchanged"
+write_exchange $segment 99 109 $scan_inputs $folder scan_top_order
