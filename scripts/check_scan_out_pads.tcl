@@ -74,12 +74,19 @@ set pads [get_cells $::env(PADS_PATTERN)]
 if {[llength $pads] == 0} {
     error "no pad matches $::env(PADS_PATTERN)"
 }
+# Each pad master's Liberty text is read once.
+set ranges [dict create]
+foreach pad $pads {
+    set cell_name [get_property $pad ref_name]
+    if {![dict exists $ranges $cell_name]} {
+        table_range $cell_name range
+        dict set ranges $cell_name $range
+    }
+}
 set outside 0
 foreach pad $pads {
     set name [get_full_name $pad]
-    set cell_name [get_property $pad ref_name]
-    table_range $cell_name range
-    lassign $range slew_low slew_high load_low load_high
+    lassign [dict get $ranges [get_property $pad ref_name]] slew_low slew_high load_low load_high
     sta::redirect_string_begin
     set code [catch {report_dcalc -from [get_pins $name/c2p] -to [get_pins $name/pad] -max -digits 4} message]
     set text [sta::redirect_string_end]
