@@ -84,15 +84,24 @@ proc hang {name cell x y parent} {
     return $inst
 }
 
+# A buffer on a pad's net in a bank pair's strip, at the pair's clock pins, which takes every sink of the net.
+proc strip_buffer {strip net buffer_name net_name} {
+    upvar 1 trunk_cells cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $strip x0 y0 x1 y1 clock_x
+    set location [list [expr {double($clock_x) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -location $location \
+        -buffer_name $buffer_name -net_name $net_name]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend cells $inst
+    return $inst
+}
+
 # NORTH ARM
 # The north mouth takes no cells, so the first buffer stands in the north pair's strip and the pad's wire crosses
 # the outer SRAM. The buffers in a fenced strip join its fence.
-lassign [dict get $strips 0] x0 y0 x1 y1 clock_x
-set location [list [expr {double($clock_x) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$root getName]] -location $location \
-    -buffer_name clk_trunk_north -net_name clknet_trunk_north]
-set north_strip [$block findInst [get_full_name $buffer]]
-lappend trunk_cells $north_strip
+set north_strip [strip_buffer [dict get $strips 0] $root clk_trunk_north clknet_trunk_north]
 set stem [hang stem sg13g2_buf_16 $centre_x [expr {$centre_y1 - round(20 * $dbu)}] $north_strip]
 set centre [hang centre sg13g2_buf_16 $centre_x $centre_y $stem]
 
@@ -188,12 +197,7 @@ dict for {tap count} $moved {
 # at the slow corner. A buffer in the south pair's strip therefore feeds two taps: one at the slot gates, which
 # it drives alone, and one beside itself for every other sink, whose tree the builder makes.
 set adc_root [pad_net clk_adc]
-lassign [dict get $strips 2] x0 y0 x1 y1 clock_x
-set location [list [expr {double($clock_x) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$adc_root getName]] -location $location \
-    -buffer_name clk_adc_south -net_name clknet_adc_south]
-set adc_south [$block findInst [get_full_name $buffer]]
-lappend trunk_cells $adc_south
+set adc_south [strip_buffer [dict get $strips 2] $adc_root clk_adc_south clknet_adc_south]
 set adc_gates {}
 foreach iterm [[output_net $adc_south] getITerms] {
     if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {

@@ -44,7 +44,6 @@ proc mean_arrival {pins} {
 # The clk_core ends are named clk_trunk_tap_*, the clk_adc ones clk_trunk_adc_tap_*, and each clock is balanced
 # on its own.
 set step 0.13
-set balance_buffers 0
 foreach pattern {clk_trunk_tap_* clk_trunk_adc_tap_*} {
     set ends [dict create]
     foreach inst [$block getInsts] {
@@ -69,7 +68,6 @@ foreach pattern {clk_trunk_tap_* clk_trunk_adc_tap_*} {
                 -buffer_name clk_trunk_delay -net_name clknet_trunk_delay]
             set_dont_touch $buffer
             estimate_parasitics -placement
-            incr balance_buffers
         }
         set_dont_touch [get_cells $name]
         puts [format "trunk balance: %s %d registers, mean arrival %.3f ns against %.3f, %d buffers" $name \
