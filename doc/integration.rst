@@ -402,9 +402,10 @@ Other open points:
 - The Metal5 fill over the partitions goes against the rule that nothing lies below TopMetal1 inside a partition's
   outline (section What the top must not do). It is there because the partitions and SRAMs carry almost no Metal5
   and the 800 um density windows over them stay under the kit's 25% minimum without it. The clean cure is Metal5
-  fill in the partition's own flow, which needs a new partition layout and its sign-off. Sign-off's DRC of the filled GDS at commit b87a7c4 counted no marker
-  with it, and left uncounted one ``M5.d`` marker inside a partition (lumi_top sign-off, second whole run).
+  fill in the partition's own flow, which needs a new partition layout and its sign-off. Sign-off's DRC of the
+  filled GDS at commit ec1c3a7 counted no marker with it and left none uncounted inside a partition.
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
-  both levels. Every SPEF carries the date it was written. The GDS difference was not traced.
+  both levels. Every SPEF carries the date it was written. Two builds of the top's filled GDS, compared record by
+  record, differ only in the dates of the library and structure headers.
 - The ``make handoff`` time in the README comes from a trial run with short sign-off runs. ``make signoff`` was run
   whole at commit ec1c3a7.
