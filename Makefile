@@ -128,7 +128,8 @@ route-quad: grt-quad
 	$(call layout_step,QUAD,5_2_route,5_1_grt,)
 	$(call layout_step,QUAD,5_3_fillcell,5_2_route,)
 	$(call layout_stage,QUAD,5_route,$(QUAD_STAMPS)/5_3_fillcell,do-5_route do-5_route.sdc)
-	$(call layout_stage,QUAD,6_1_fill,$(QUAD_STAMPS)/5_route,do-6_1_fill do-6_1_fill.sdc)
+	$(call layout_stage,QUAD,6_1_fill,$(QUAD_STAMPS)/5_route $(QUAD_FLOW_FILES) \
+	    $(addprefix $(LUMI_ROOT)/flow/lumi_quad/,fill.tcl fill.json),do-6_1_fill do-6_1_fill.sdc)
 	$(call layout_stage,QUAD,6_report,$(QUAD_STAMPS)/6_1_fill,do-6_final.sdc do-6_report,$(QUAD_FINAL))
 	@$(CHECK_CELLS) -report $(QUAD_REPORTS)/cells.6_final.rpt $(QUAD_RESULTS)/6_final.v > /dev/null || { cat $(QUAD_REPORTS)/cells.6_final.rpt; exit 1; }
 	$(call layout_stage,QUAD,6_final_gds,$(QUAD_STAMPS)/6_report,do-gds,$(QUAD_RESULTS)/6_final.gds)

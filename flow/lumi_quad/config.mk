@@ -87,5 +87,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISH
+# Metal5 fill of the partition's own (flow/lumi_quad/fill.tcl).
+export USE_FILL = 1
+export QUAD_FILL_RULES = $(LUMI_ROOT)/flow/lumi_quad/fill.json
+export PRE_DENSITY_FILL_TCL = $(LUMI_ROOT)/flow/lumi_quad/fill.tcl
 export POST_FINAL_REPORT_TCL = $(LUMI_ROOT)/flow/lumi_quad/final_checks.tcl
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(QUAD_SRAM).gds
