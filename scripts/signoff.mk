@@ -46,3 +46,9 @@ check-cells-top:
 .PHONY: check-fill-density
 check-fill-density:
 	$(FILL_DENSITY) --threads $(FILL_THREADS) --report $(TOP_REPORTS)/fill_density.rpt $(TOP_RESULTS)/6_final_filled.gds
+
+# FILL KEEP-OUT
+# No fill of the top below TopMetal1 inside a partition's outline.
+.PHONY: check-fill-keepout
+check-fill-keepout:
+	$(FILL_KEEPOUT) --report $(TOP_REPORTS)/fill_keepout.rpt $(TOP_RESULTS)/6_final_filled.gds

@@ -41,11 +41,13 @@ TRANS_SPACE = 1.0
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 
-# Metal fill stays out of the pad ring. Metal5 is filled over the partitions and SRAMs too, because they carry
-# almost none of it and the 800 um windows over them stay under the 25% minimum otherwise.
+# Metal fill stays out of the pad ring and the partitions, which carry their own Metal5 fill: the top puts nothing
+# below TopMetal1 inside a partition. Metal5 is filled over the top's SRAMs, which have no Metal5 of their own,
+# because the 800 um windows over them stay under the 25% minimum otherwise.
 RING_CELLS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")
-MACRO_CELLS = ("lumi_quad", "RM_IHPSG13")
-OVER_MACROS = {"Metal1": False, "Metal2": False, "Metal5": True}
+PARTITION_CELLS = ("lumi_quad",)
+SRAM_CELLS = ("RM_IHPSG13",)
+OVER_SRAMS = {"Metal1": False, "Metal2": False, "Metal5": True}
 
 TILE = 200.0
 BORDER = 2.0
@@ -60,7 +62,8 @@ def outline_regions(layout, top):
     cells = db.Region()
     ring = db.Region()
     pads = db.Region()
-    macros = db.Region()
+    partitions = db.Region()
+    srams = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         box = instance.bbox()
@@ -71,12 +74,14 @@ def outline_regions(layout, top):
             ring.insert(box)
         if name.startswith("bondpad"):
             pads.insert(box)
-        if name.startswith(MACRO_CELLS):
-            macros.insert(box)
+        if name.startswith(PARTITION_CELLS):
+            partitions.insert(box)
+        if name.startswith(SRAM_CELLS):
+            srams.insert(box)
     die = db.Region(top.bbox()).sized(-to_dbu(DIE_MARGIN, dbu))
     front = die - cells.sized(to_dbu(CELL_MARGIN, dbu)) - pads.sized(to_dbu(PAD_MARGIN, dbu))
-    metal = die - ring.sized(to_dbu(1.0, dbu))
-    return front, metal, metal - macros
+    metal = die - ring.sized(to_dbu(1.0, dbu)) - partitions
+    return front, metal, metal - srams
 
 
 def make_fill_cell(layout, name, shapes):
@@ -167,7 +172,7 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     front, metal, metal_outside = outline_regions(layout, top)
-    metal_bases = {name: metal if OVER_MACROS[name] else metal_outside for name in METALS}
+    metal_bases = {name: metal if OVER_SRAMS[name] else metal_outside for name in METALS}
     print(f"fill: {top.name}, read and outlined in {time.time() - start:.0f} s")
 
     # TILES
