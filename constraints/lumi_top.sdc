@@ -70,13 +70,18 @@ if {$mode eq "shift"} {
 # PORT ELECTRICALS
 # Every pin is a pad. The board drives each input like a drive-8 buffer and loads spi_miso and irq with 5 pF. The
 # scan-out channels adc_ch02 and adc_ch03 carry 1 pF of trace to the ADC, and in shift mode the chip drives them
-# into the tester's 5 pF.
+# into the tester's 5 pF. The tester then only receives on them, so they get no outside driver in shift mode: their
+# edge at the pad is 4.2 ns, rise and fall (specification, section Test), slower than the drive-8 model's
+# 4.14 ns into that load at the slow corner, which it replaces.
 set scan_out_pins [get_ports {adc_ch02[*] adc_ch03[*]}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [get_ports {spi_miso irq}]
 if {$mode eq "shift"} {
+    # The scan-out channels are the chip's only inout ports, so the input-only ports are all the others.
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports -filter {direction == input}]
+    set_input_transition 4.2 $scan_out_pins
     set_load 5.0 $scan_out_pins
 } else {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
     set_load 1.0 $scan_out_pins
 }
 

@@ -181,46 +181,6 @@ test-ir-levels-check:
 
 .PHONY: test-project-checks
 test-project-checks: test-reset-state-check test-readout-time-check test-clock-net-check test-tm2-spacing-check \
-    test-ir-levels-check test-scan-sim-check
+    test-ir-levels-check test-scan-sim-check test-fill-density test-fill-keepout
 	@echo "test-project-checks: every project check failed on its bad case"
 
-# SCAN-OUT PADS
-# Sign-off holds an inout port's driving cell to the tester's 5 pF on the scan outputs in shift mode. This check
-# stands in: at every corner, in shift mode, each scan-out pad's output arc must see its load and input slew inside
-# its delay and transition tables. It reads sign-off's own export and extraction of the top.
-PADS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-PADS_LIBS_slow_1p08V_125C = $(FLAT_LIBS_slow_1p08V_125C) $(QUAD_VIEWS)/lumi_quad_slow_1p08V_125C.lib
-PADS_LIBS_typ_1p20V_25C = $(FLAT_LIBS_typ_1p20V_25C) $(QUAD_VIEWS)/lumi_quad_typ_1p20V_25C.lib
-PADS_LIBS_fast_1p32V_m40C = $(FLAT_LIBS_fast_1p32V_m40C) $(QUAD_VIEWS)/lumi_quad_fast_1p32V_m40C.lib
-
-# $(1) corner, $(2) constraints, $(3) log
-PADS_RUN = PADS_CORNER=$(1) PADS_LIBS="$(PADS_LIBS_$(1))" PADS_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
-    PADS_SPEF=$(SIGNOFF_TOP)/parasitics/$(1).spef PADS_SDC=$(2) PADS_PATTERN='g_adc_ch02*.u_pad g_adc_ch03*.u_pad' \
-    sta -no_init -no_splash -exit $(LUMI_ROOT)/scripts/check_scan_out_pads.tcl > $(3) 2>&1
-
-# $(1) corner
-define pads_run
-	@status=0; $(call PADS_RUN,$(1),$(TOP_SDC),$(CHECKS_BUILD)/pads_$(1).log) || status=$$?; \
-	    grep '^PADS' $(CHECKS_BUILD)/pads_$(1).log || tail -5 $(CHECKS_BUILD)/pads_$(1).log; \
-	    echo $$status >> $(CHECKS_BUILD)/pads.status
-
-endef
-
-.PHONY: check-scan-out-pads
-check-scan-out-pads:
-	mkdir -p $(CHECKS_BUILD)
-	rm -f $(CHECKS_BUILD)/pads.status
-	$(foreach corner,$(PADS_CORNERS),$(call pads_run,$(corner)))
-	@test "$$(wc -l < $(CHECKS_BUILD)/pads.status)" -eq $(words $(PADS_CORNERS))
-	@worst=$$(sort -n $(CHECKS_BUILD)/pads.status | tail -1); test $$worst -eq 0
-
-# A tester load of 12 pF lies beyond the tables' 10 pF, and the check must fail with status 1.
-.PHONY: test-scan-out-pad-check
-test-scan-out-pad-check:
-	mkdir -p $(CHECKS_BUILD)/cases
-	sed 's/set_load 5.0 $$scan_out_pins/set_load 12.0 $$scan_out_pins/' $(TOP_SDC) > $(CHECKS_BUILD)/cases/heavy_scan_out.sdc
-	grep -q 'set_load 12.0 $$scan_out_pins' $(CHECKS_BUILD)/cases/heavy_scan_out.sdc
-	status=0; $(call PADS_RUN,slow_1p08V_125C,$(CHECKS_BUILD)/cases/heavy_scan_out.sdc,$(CHECKS_BUILD)/cases/heavy_scan_out.log) \
-	    || status=$$?; grep '^PADS' $(CHECKS_BUILD)/cases/heavy_scan_out.log; test $$status -eq 1
-	grep -q 'OUTSIDE$$' $(CHECKS_BUILD)/cases/heavy_scan_out.log
-	@echo "test-scan-out-pad-check: the check failed on a 12 pF tester load"

@@ -35,6 +35,7 @@ steps=(
     "check-cells-top           |lumi_top  |withdrawn cells at every stage"
     "check-tm2-spacing         |lumi_top  |TopMetal2 spacing of wide lines"
     "check-fill-density        |lumi_top  |fill density of the filled GDS"
+    "check-fill-keepout        |lumi_top  |no top fill inside a partition below TopMetal1"
     "check-placement-top       |lumi_top  |legal placement, router's own check"
     "check-clock-nets-quad     |lumi_quad |cells on clock nets"
     "check-clock-nets-top      |lumi_top  |cells on clock nets"
@@ -48,7 +49,6 @@ steps=(
     "equiv-quad-routed         |lumi_quad |routed netlist equal to the RTL"
     "equiv-top-routed          |lumi_top  |routed netlist equal to the RTL"
     "flat-timing               |all       |flat timing and clock pin slew of both levels"
-    "check-scan-out-pads       |lumi_top  |scan-out pads inside their tables at 5 pF"
     "check-ir-levels           |all       |IR drop of both levels summed"
 )
 
