@@ -179,6 +179,37 @@ test-ir-levels-check:
 	    2> $(CASES_BUILD)/ir_missing.err || status=$$?; test $$status -ne 0
 	grep 'no drop in item drop/VSS' $(CASES_BUILD)/ir_missing.err
 
+# PARTITION FILL TIMING
+# Setup at the slow corner and hold at the fast corner of the routed partition, extracted with its wires alone
+# and with every Metal5 fill square grounded, which bounds what the floating fill can add (scripts/fill_timing.sh).
+FILL_TIMING_ENV = FILL_LEFS="$(QUAD_VIEW_LEFS)" FILL_RULES=$(QUAD_RC_RULES) FILL_SDC=$(QUAD_SDC) \
+    FILL_LIBS_SLOW="$(QUAD_VIEW_LIBS_slow_1p08V_125C)" FILL_LIBS_FAST="$(QUAD_VIEW_LIBS_fast_1p32V_m40C)" \
+    FILL_RUN="openroad -exit -no_splash -threads 2 $(LUMI_ROOT)/scripts/fill_timing.tcl"
+FILL_TIMING_CASES = $(CHECKS_BUILD)/cases/fill_timing
+
+.PHONY: check-fill-timing-quad
+check-fill-timing-quad:
+	mkdir -p $(QUAD_REPORTS)
+	$(FILL_TIMING_ENV) FILL_DEF=$(QUAD_RESULTS)/6_final.def FILL_DIR=$(CHECKS_BUILD)/fill_timing \
+	    FILL_REPORT=$(QUAD_REPORTS)/fill_timing.rpt $(LUMI_ROOT)/scripts/fill_timing.sh
+
+# The check must give 2 on the partition's DEF without its fill, and 1 with the slow corner's capacitance
+# quadrupled, which no layout of this clock meets.
+.PHONY: test-fill-timing-check
+test-fill-timing-check:
+	mkdir -p $(FILL_TIMING_CASES)
+	sed '/^FILLS /,/^END FILLS/d' $(QUAD_RESULTS)/6_final.def > $(FILL_TIMING_CASES)/no_fill.def
+	! grep -q '^FILLS ' $(FILL_TIMING_CASES)/no_fill.def
+	status=0; $(FILL_TIMING_ENV) FILL_DEF=$(FILL_TIMING_CASES)/no_fill.def FILL_DIR=$(FILL_TIMING_CASES)/no_fill \
+	    FILL_REPORT=$(FILL_TIMING_CASES)/no_fill.rpt $(LUMI_ROOT)/scripts/fill_timing.sh \
+	    > $(FILL_TIMING_CASES)/no_fill.log 2>&1 || status=$$?; test $$status -eq 2
+	grep -q "CAN'T RUN, no fill in" $(FILL_TIMING_CASES)/no_fill/slow_wires.log
+	status=0; $(FILL_TIMING_ENV) FILL_CAP_SLOW=4.48 FILL_DEF=$(QUAD_RESULTS)/6_final.def \
+	    FILL_DIR=$(FILL_TIMING_CASES)/heavy FILL_REPORT=$(FILL_TIMING_CASES)/heavy.rpt \
+	    $(LUMI_ROOT)/scripts/fill_timing.sh > $(FILL_TIMING_CASES)/heavy.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^fill timing FAIL' $(FILL_TIMING_CASES)/heavy.rpt
+	@echo "test-fill-timing-check: the check gave 2 without fill and 1 at four times the capacitance"
+
 .PHONY: test-project-checks
 test-project-checks: test-reset-state-check test-readout-time-check test-clock-net-check test-tm2-spacing-check \
     test-ir-levels-check test-scan-sim-check test-fill-density test-fill-keepout

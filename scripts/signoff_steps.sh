@@ -36,6 +36,7 @@ steps=(
     "check-tm2-spacing         |lumi_top  |TopMetal2 spacing of wide lines"
     "check-fill-density        |lumi_top  |fill density of the filled GDS"
     "check-fill-keepout        |lumi_top  |no top fill inside a partition below TopMetal1"
+    "check-fill-timing-quad    |lumi_quad |partition slack with its fill grounded"
     "check-placement-top       |lumi_top  |legal placement, router's own check"
     "check-clock-nets-quad     |lumi_quad |cells on clock nets"
     "check-clock-nets-top      |lumi_top  |cells on clock nets"
