@@ -43,6 +43,19 @@ bound into that model, because reaching 2^25 by increments alone would take abou
 bench keeps to the ports, so this run is listed in ``signoff/lumi_quad.toml`` as an extra bench, which sign-off
 runs for coverage and mutants but not on the netlists. Without the bound module the run fails.
 
+The main bench can't reach the preload case, so a release run, which counts the main bench alone, does not
+catch the bit-25 mutant of the histogram's incrementer:
+
+- Sign-off's rules for the main bench forbid reaching inside ``dut``, and the bound module writes the SRAM
+  model's array inside it. The partition's ports offer no other way to set a count: ``HISTOGRAM`` is read-only
+  on the bus, and a bin changes only by one increment for each crossing that lands in it, or to zero by a clear.
+- Through the ports, bit 25 of a count first matters after 2^25 = 33.5 million increments of one bin. A bin takes one
+  increment for each crossing, and crossings enter the core at least 2 cycles apart (Glauconite-LUMI specification,
+  section Receive), so the run would last about 67 million cycles. The main bench's ``workload`` run simulates 453 us
+  (45,400 cycles) in 0.235 s, about 193,000 cycles a second (Verilator 5.046, one thread, on this machine), so that
+  run alone would take about 350 s, where sign-off wants all runs together under 40 s, and its mutant check repeats
+  them for every mutant.
+
 Chip bench
 ----------
 
@@ -177,7 +190,8 @@ pad drivers of every input but the new ADC channel ports. The same run on a copy
 The new runs catch these former survivors:
 
 - Bit 25 of the incrementer in the partition's histogram, stuck at 0, by ``preload``. The preload run is an extra
-  bench, which sign-off leaves out at a release, so there this mutant still counts as a survivor.
+  bench, which sign-off leaves out at a release, so there this mutant still counts as a survivor; the main bench
+  can't reach it (section Partition bench).
 - ``u_adc_reset_sync`` stage 2 stuck at 1 in the top, by ``adcstop``. With ``adc_clk`` stopped no edge carries the
   release handshake into the write side, so after ``rst_n`` it keeps its pointer and slots. The read side, whose
   pointer synchronizers come out of reset at zero, releases it at once and pops its stale crossings, which gives
