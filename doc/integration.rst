@@ -14,7 +14,8 @@ Hand-off
 brings both levels up to date with the tree (``make views-quad``, then ``make fill-top`` in a make of its own, so
 that the top reads the partition's own views), and then writes or copies every file from the final routed database of
 each level (``6_final``). It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
-run of the same commit. Nothing under ``build/`` is committed.
+run of the same commit. Nothing under ``build/`` is committed. On the release 1.0.1 build (commit 806e8d0, after
+its ``make signoff`` and release runs) ``make handoff`` took 106 s at 8 threads and listed 56 files.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,9 @@ run of the same commit. Nothing under ``build/`` is committed.
      - content and how it is made
    * - ``<level>.gds``
      - both
-     - The partition's routed GDS, with the kit's SRAM layouts merged in. The top's filled GDS, which holds the
-       partition, SRAM, pad and bond-pad layouts and both steps of the top's fill (section Fill).
+     - The partition's routed GDS, with its Metal5 fill and the kit's SRAM layouts merged in. The top's filled
+       GDS, which holds the partition, SRAM, pad and bond-pad layouts and both steps of the top's fill (section
+       Fill).
    * - ``<level>.v``
      - both
      - The router's ``write_verilog`` of the final database, without the cells that carry no signal (fill, decap
@@ -144,20 +146,58 @@ Use of the partition at the top
 Fill
 ~~~~
 
-The top is filled in two steps. The flow's density fill (stage ``6_1_fill``) puts metal squares on Metal1 to
-TopMetal2 by the platform's fill rules, and they stand in the final database, in the final DEF's ``FILLS`` section
-and in the GDS. After the flow has written the GDS, ``make fill-top`` adds Activ, GatPoly, Metal1, Metal2 and Metal5
-squares in the GDS's top cell alone. All fill lies on datatype 22.
+Each level fills its own area. Nothing of the top's fill lies below TopMetal1 inside a partition's outline.
 
-The second step keeps front-end fill 1.5 um from every cell outline and 12 um from the bond pads, and keeps its
-Metal1 and Metal2 fill outside the partitions and SRAMs. Its Metal5 fill also covers them, 0.42 um from their own
-Metal5, because they hold almost no Metal5 and the 800 um windows over them stay under the 25% minimum otherwise.
-The partition has fill cells in its rows but no metal fill of its own.
+- The partition fills Metal5 in its flow's fill stage (``6_1_fill``, rules in ``flow/lumi_quad/fill.json``):
+  3 um squares, then 1.5 um squares in what they leave, 1.2 um apart, 1 um from every other Metal5 shape and 1 um
+  inside the outline. They stand in its final database, in its DEF's ``FILLS`` section and on datatype 22 of its GDS,
+  and so in the copy of that GDS that the top merges. Metal5 is the one layer below TopMetal1 that the partition
+  leaves under the kit's 25% window minimum on its own (9.7% of its area); with the fill it holds 40%. Its other
+  layers stay as routed: the chip's windows over the partitions pass on them without fill. The partition's abstract
+  and its three Liberty views did not change with the fill (byte-identical), since the abstract blocks Metal1 to
+  Metal5 across the whole outline and the extraction reads wires alone.
+- The top's flow fill (stage ``6_1_fill``) puts metal squares on Metal1 to TopMetal2 by the platform's fill rules,
+  outside the partitions, whose abstract blocks Metal1 to Metal5 across their outlines. After the flow has written
+  the GDS, ``make fill-top`` adds Activ, GatPoly, Metal1, Metal2 and Metal5 squares in the GDS's top cell alone, on
+  datatype 22. It keeps its front-end fill 1.5 um from every cell outline and 12 um from the bond pads, keeps all
+  its metal fill out of the partitions, and keeps its Metal1 and Metal2 fill out of the SRAMs. Its Metal5 fill
+  covers the top's SRAMs, which have no Metal5 of their own, 0.42 um from every other Metal5 shape.
+- ``make fill-top`` then checks the result twice: the project's density estimate of every layer in 800 um
+  windows, and the keep-out check (``flow/lumi_top/fill_keepout.py``), which counts the top's fill shapes below
+  TopMetal1 that overlap a partition outline and fails on any.
 
 No timing of either level sees the fill, because the extraction reads wires alone. The top's typical SPEF,
 extracted once from the final DEF as it stands and once with its ``FILLS`` section taken out, differed only in its
-date line (hand-off trial at commit 275f208). The project's density estimate reads the filled GDS, and sign-off's
-DRC with the kit's density rules judges it.
+date line (hand-off trial at commit 275f208). For the partition, ``make check-fill-timing-quad`` bounds the fill's
+effect: it extracts the routed partition once as it is and once with every fill square joined to a grounded net,
+which adds at least as much capacitance to each wire as the floating squares do, and times functional mode with
+the project's own extraction (setup at the slow corner, hold at the fast corner). In ``make signoff`` at commit
+806e8d0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - worst slack, wires alone
+     - worst slack, fill grounded
+     - change
+   * - setup
+     - slow
+     - 0.2935 ns
+     - 0.2328 ns
+     - -61 ps, on the same endpoint (``forward_1[31]`` of the histogram's forwarding register)
+   * - hold
+     - fast
+     - 0.0125 ns
+     - 0.0138 ns
+     - +1 ps
+
+The grounded squares add 1.5% to the summed net capacitance (180.4 to 183.1 in the SPEF's unit at the slow
+corner). The ten worst setup endpoints, all in the histograms' read and increment path, lose 20 to 62 ps each, and
+``forward_1[28]`` (0.84 ns) enters the ten in place of an SRAM read-data register. The project's extraction reads
+the worst setup slack 0.28 ns lower than sign-off's (0.574 ns at the slow corner), so against sign-off's figure the
+bound leaves about 0.51 ns. Hold gains, since the added load slows the short paths too.
 
 Ports
 -----
@@ -385,27 +425,22 @@ partition's input pins and beside each gate that a partition output drives.
 Open items
 ----------
 
-Glauconite-LUMI is not signed off. The whole sign-off of both levels at one commit is named in the README: the
-partition gives ``SIGNOFF PASS`` and the top ``SIGNOFF OPEN`` with one row in sign-off's pending list, a ``tool:`` row:
+Both levels are signed off at release 1.0.1 (commit 806e8d0): the whole sign-off of each gave ``SIGNOFF PASS`` in
+``make signoff`` from a clean checkout and again with the release bars (README, section Release 1.0.1). Sign-off's
+pending list is empty. Release 1.0 had left one row open at the top, the shift-mode load of the scan outputs, which
+the constraints now describe without an outside driver (Glauconite-LUMI specification, section Test).
 
-- In shift mode the tester's 5 pF on the eight scan outputs ``adc_ch02`` and ``adc_ch03`` is held against the
-  2.4 pF that the drive-8 driving cell of those inout ports allows. Sign-off needs that driving cell on every input
-  and inout port in every mode and can't be told that the chip drives these pins in shift mode.
-  ``make check-scan-out-pads`` stands in: every scan-out pad drives the load within its own delay and transition
-  tables at every corner.
+Open points:
 
-Other open points:
-
-- The hand-off SPEF of the top comes from the project's extraction, not from sign-off's own, and no SPEF models the
-  fill.
+- The hand-off SPEF of both levels comes from the project's extraction, not from sign-off's own, and no SPEF models
+  the fill. For the partition, ``make check-fill-timing-quad`` bounds the fill (section Fill); the top's fill has
+  no such bound beyond the SPEF comparison with and without the flow's fill, which did not cover the GDS fill of
+  ``make fill-top``.
 - The partition's mode files resolve the port budgets' reference register at the slow corner alone.
-- The Metal5 fill over the partitions goes against the rule that nothing lies below TopMetal1 inside a partition's
-  outline (section What the top must not do). It is there because the partitions and SRAMs carry almost no Metal5
-  and the 800 um density windows over them stay under the kit's 25% minimum without it. The clean cure is Metal5
-  fill in the partition's own flow, which needs a new partition layout and its sign-off. Sign-off's DRC of the
-  filled GDS at commit ec1c3a7 counted no marker with it and left none uncounted inside a partition.
+- The partition's Metal5 fill is drawn by the flow's fill stage and held in its DEF and GDS; the partition's
+  sign-off DRC checks its rules but not density, which the top's DRC judges over the whole chip.
+- At a release the partition's bit-25 mutant of the histogram's incrementer survives (29 of 30), since the main
+  bench can't reach a count of 2^25 (Glauconite-LUMI verification, section Partition bench).
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. Two builds of the top's filled GDS, compared record by
   record, differ only in the dates of the library and structure headers.
-- The ``make handoff`` time in the README comes from a trial run with short sign-off runs. ``make signoff`` was run
-  whole at commit ec1c3a7.

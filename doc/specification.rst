@@ -600,12 +600,14 @@ The board loads ``spi_miso`` and ``irq`` with 5 pF, and the tester loads ``adc_c
 shift mode, when the chip drives them. In functional mode these two channels are inputs with 1 pF of trace to the
 ADC, like the other fourteen, which are input ports.
 
-Every other input is driven by the board or the tester like a drive-8 buffer (``sg13g2_buf_8``). In shift mode the
-tester drives nothing on ``adc_ch02`` and ``adc_ch03``: its pin electronics only receive there, so no outside
-driver's limits belong on these pins, and the one edge at their pads is the scan-out pad's own into the tester's
-5 pF (2.2 ns at the slow corner). Timing takes that edge as 4.2 ns, rise and fall, as the tester's edge at the pad.
-This is no faster than the 4.14 ns rising edge that the drive-8 model gave on these pins at the slow corner with
-the 5 pF load, so the paths from these pins into the chip are timed with an edge at least as slow as before.
+The board, and in shift mode the tester, drive every input pin like a drive-8 buffer (``sg13g2_buf_8``), and the ADC
+drives ``adc_ch02`` and ``adc_ch03`` so in functional mode. In shift mode the tester drives nothing on ``adc_ch02``
+and ``adc_ch03``: its pin electronics only receive there, so no outside driver's limits belong on these pins, and the
+one edge at their pads is the scan-out pad's own into the tester's 5 pF, 2.2 ns at the slow corner (the scan-out pad
+check at commit ec1c3a7). Timing takes the tester's edge at the pad as 4.2 ns, rise and fall. That is no faster than
+the 4.14 ns rising edge that the drive-8 model gave on these pins with the 5 pF load at the slow corner (OpenSTA on
+the routed top of release 1.0), so the paths from these pins into the chip are timed with an edge at least as slow as
+before.
 
 Cell counts
 -----------

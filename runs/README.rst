@@ -228,6 +228,72 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - as top-final-4
      - ``release_1.rst``
+   * - top-ports-2
+     - lumi_top
+     - f69c48f
+     - scan-out pins with a 4.2 ns edge in shift mode, sign-off ``--only sdc,electrical,slack,constrained``
+     - +1.374 (func)
+     - 0
+     - +0.090
+     - -
+     - -
+     - as top-final-4
+     - ``top_ports_2.rst``
+   * - quad-fill-1
+     - lumi_quad
+     - f69c48f
+     - GDS with its own Metal5 fill, whole sign-off PASS (``--out`` of its own)
+     - +0.574
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 321,766
+     - ``fill_1.rst``
+   * - top-fill-1
+     - lumi_top
+     - f69c48f
+     - filled GDS without fill over the partitions, DRC by ``--only``: stopped unfinished after 77 minutes
+     - -
+     - -
+     - -
+     - -
+     - not reached
+     - as top-final-4
+     - ``fill_1.rst``
+   * - quad-final-6
+     - lumi_quad
+     - 806e8d0
+     - GDS with its fill and views, whole sign-off PASS in ``make signoff``
+     - +0.574
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 321,766
+     - ``release_2.rst``
+   * - top-final-5
+     - lumi_top
+     - 806e8d0
+     - filled GDS, whole sign-off PASS in ``make signoff``
+     - +1.374 (func), +2.749 (shift)
+     - 0
+     - +0.090
+     - 0
+     - 0 (router); kit deck with density clean
+     - 451,045
+     - ``release_2.rst``
+   * - release-2
+     - both
+     - 806e8d0
+     - ``signoff run --release``: partition PASS, top PASS
+     - as top-final-5
+     - 0
+     - as top-final-5
+     - -
+     - 0
+     - as top-final-5
+     - ``release_2.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
