@@ -6,6 +6,7 @@ FILL_DENSITY_SCRIPT := $(LUMI_ROOT)/flow/lumi_top/fill_density.py
 FILL_DENSITY = $(PYTHON_EXE) $(FILL_DENSITY_SCRIPT)
 FILL_KEEPOUT_SCRIPT := $(LUMI_ROOT)/flow/lumi_top/fill_keepout.py
 FILL_KEEPOUT = $(PYTHON_EXE) $(FILL_KEEPOUT_SCRIPT)
+FILL_CHECK_MODULE := $(LUMI_ROOT)/flow/lumi_top/gds_check.py
 FILL_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 FILL_COMMAND = $(PYTHON_EXE) $(FILL_SCRIPT) --threads $(FILL_THREADS) $(TOP_RESULTS)/6_final.gds \
     $(TOP_RESULTS)/6_final_filled.gds > $(TOP_LOGS)/6_fill_top.log && \
@@ -16,7 +17,8 @@ FILL_COMMAND = $(PYTHON_EXE) $(FILL_SCRIPT) --threads $(FILL_THREADS) $(TOP_RESU
 fill-top: route-top
 	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@$(STAGE) $(TOP_STAMPS)/6_final_filled $(TOP_RESULTS)/6_final_filled.gds -- $(TOP_RESULTS)/6_final.gds \
-	    $(FILL_SCRIPT) $(FILL_DENSITY_SCRIPT) $(FILL_KEEPOUT_SCRIPT) -- bash -c '$(FILL_COMMAND)'
+	    $(FILL_SCRIPT) $(FILL_DENSITY_SCRIPT) $(FILL_KEEPOUT_SCRIPT) \
+	    $(FILL_CHECK_MODULE) -- bash -c '$(FILL_COMMAND)'
 
 # CHECK ON BAD INPUTS
 # The density check must fail on the bad die for its two misses, pass the good one, and give 2 where it can't read.

@@ -1,7 +1,8 @@
 import argparse
-import sys
 
 import klayout.db as db
+
+from gds_check import cannot_run as stop, finish, read_top, run
 
 # This is the project's quick estimate of the kit's density rules while the fill is worked on. The sign-off DRC
 # stays the judge. Limits are fractions, from the kit's layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
@@ -73,8 +74,7 @@ def window_density(grid, x0, y0, size):
 
 
 def cannot_run(message):
-    print(f"fill_density: cannot run: {message}", file=sys.stderr)
-    sys.exit(2)
+    stop("fill_density", message)
 
 
 def main():
@@ -88,14 +88,7 @@ def main():
 
     if not 1 <= options.threads <= 4:
         cannot_run("use 1 to 4 threads")
-    layout = db.Layout()
-    try:
-        layout.read(options.gds)
-        top = layout.cell(options.top) if options.top else layout.top_cell()
-    except Exception as error:
-        cannot_run(error)
-    if top is None:
-        cannot_run(f"no top cell in {options.gds}")
+    layout, top = read_top("fill_density", options.gds, options.top)
     # The die is the prBoundary where there is one, as in the kit's deck, and else the top cell's extent.
     die = top.dbbox()
     boundary = layout.find_layer(189, 0)
@@ -147,22 +140,11 @@ def main():
         window_lines += [f"{name} {x:.0f} {y:.0f} {value:.4f}" for value, x, y in windows]
 
     lines.append(f"density {'FAIL' if failures else 'PASS'}: {failures} limits missed")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if options.report:
-        with open(options.report, "w") as report:
-            report.write(text)
     if options.map:
         with open(options.map, "w") as window_map:
             window_map.write("\n".join(window_lines) + "\n")
-    sys.exit(1 if failures else 0)
+    finish(lines, options.report, failures)
 
 
-# A crash exits with 2 too, so that it is never read as a density miss or a pass.
 if __name__ == "__main__":
-    try:
-        main()
-    except SystemExit:
-        raise
-    except Exception as error:
-        cannot_run(error)
+    run("fill_density", main)

@@ -1,7 +1,8 @@
 import argparse
-import sys
 
 import klayout.db as db
+
+from gds_check import cannot_run as stop, finish, read_top, run
 
 # The top puts no fill below TopMetal1 inside a partition's outline (Glauconite-LUMI integration, section What the
 # top must not do). This check reads the filled GDS, takes each partition instance's outline, and counts the fill
@@ -14,8 +15,7 @@ FILL_DATATYPE = 22
 
 
 def cannot_run(message):
-    print(f"fill_keepout: cannot run: {message}", file=sys.stderr)
-    sys.exit(2)
+    stop("fill_keepout", message)
 
 
 def main():
@@ -25,14 +25,7 @@ def main():
     parser.add_argument("--report")
     options = parser.parse_args()
 
-    layout = db.Layout()
-    try:
-        layout.read(options.gds)
-    except Exception as error:
-        cannot_run(error)
-    top = layout.top_cell()
-    if top is None:
-        cannot_run(f"no top cell in {options.gds}")
+    layout, top = read_top("fill_keepout", options.gds)
     partition = layout.cell(options.partition)
     if partition is None:
         cannot_run(f"no cell {options.partition} in {options.gds}")
@@ -61,19 +54,8 @@ def main():
         failures += inside
         lines.append(f"{name:<8} {inside:12d}")
     lines.append(f"fill keep-out {'FAIL' if failures else 'PASS'}: {failures} fill shapes of the top inside a partition")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if options.report:
-        with open(options.report, "w") as report:
-            report.write(text)
-    sys.exit(1 if failures else 0)
+    finish(lines, options.report, failures)
 
 
-# A crash exits with 2 too, so that it is never read as a keep-out miss or a pass.
 if __name__ == "__main__":
-    try:
-        main()
-    except SystemExit:
-        raise
-    except Exception as error:
-        cannot_run(error)
+    run("fill_keepout", main)
