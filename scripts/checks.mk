@@ -184,6 +184,7 @@ test-ir-levels-check:
 # and with every Metal5 fill square grounded, which bounds what the floating fill can add (scripts/fill_timing.sh).
 FILL_TIMING_ENV = FILL_LEFS="$(QUAD_VIEW_LEFS)" FILL_RULES=$(QUAD_RC_RULES) FILL_SDC=$(QUAD_SDC) \
     FILL_LIBS_SLOW="$(QUAD_VIEW_LIBS_slow_1p08V_125C)" FILL_LIBS_FAST="$(QUAD_VIEW_LIBS_fast_1p32V_m40C)" \
+    FILL_CAP_SLOW=$(QUAD_VIEW_CAP_slow_1p08V_125C) FILL_CAP_FAST=$(QUAD_VIEW_CAP_fast_1p32V_m40C) \
     FILL_RUN="openroad -exit -no_splash -threads 2 $(LUMI_ROOT)/scripts/fill_timing.tcl"
 FILL_TIMING_CASES = $(CHECKS_BUILD)/cases/fill_timing
 

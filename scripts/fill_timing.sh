@@ -6,14 +6,13 @@
 # session can't run or a figure is missing.
 set -uo pipefail
 
-for name in FILL_LEFS FILL_DEF FILL_RULES FILL_SDC FILL_LIBS_SLOW FILL_LIBS_FAST FILL_DIR FILL_REPORT FILL_RUN; do
+for name in FILL_LEFS FILL_DEF FILL_RULES FILL_SDC FILL_LIBS_SLOW FILL_LIBS_FAST FILL_CAP_SLOW FILL_CAP_FAST FILL_DIR \
+        FILL_REPORT FILL_RUN; do
     if [ -z "${!name:-}" ]; then
         echo "fill_timing: cannot run: $name is not set" >&2
         exit 2
     fi
 done
-FILL_CAP_SLOW=${FILL_CAP_SLOW:-1.12}
-FILL_CAP_FAST=${FILL_CAP_FAST:-0.88}
 mkdir -p "$FILL_DIR"
 
 # $1 label, $2 corner libraries, $3 capacitance factor, $4 check, $5 grounded
