@@ -45,7 +45,8 @@ quad-views-top:
 
 # LUMI_TOP SYNTHESIS
 export TOP_RTL ?= $(sort $(wildcard $(LUMI_ROOT)/rtl/top/*.v $(LUMI_ROOT)/rtl/top/*.sv)) \
-    $(addprefix $(LUMI_ROOT)/rtl/common/,lumi_bunch_ram.v lumi_clock_gate.v lumi_clock_inv.v lumi_reset_mux.v lumi_sync.v)
+    $(addprefix $(LUMI_ROOT)/rtl/common/,lumi_bunch_ram.v lumi_clock_gate.v lumi_clock_inv.v lumi_metal_revision.v \
+    lumi_reset_mux.v lumi_sync.v)
 export TOP_NETLIST := $(TOP_BUILD)/synth/lumi_top.v
 TOP_SDC := $(LUMI_ROOT)/constraints/lumi_top.sdc
 TOP_SYNTH_LIBERTY = $(KIT_LIB_SLOW) $(KIT_IO_LIB_SLOW) $(TOP_SRAM_LIB_SLOW) $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib

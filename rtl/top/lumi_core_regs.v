@@ -69,14 +69,26 @@ module lumi_core_regs (
     localparam [3:0] PERIOD_INFO   = 4'd11;
     localparam [3:0] SCRATCH       = 4'd12;
     localparam [3:0] BUNCH_COUNT   = 4'd13;
+    localparam [3:0] REVISION      = 4'd14;
+
+    // REVISION: the base layers' revision is fixed in the RTL, and the metal revision is drawn in metal from tie
+    // cells, so that software can tell a metal-only change of the chip.
+    localparam [7:0] BASE_REVISION = 8'd1;
 
     reg  [5:0]  flags;
     reg  [5:0]  irq_enable;
     reg  [31:0] scratch;
+    wire [7:0]  metal_revision;
+
+    lumi_metal_revision #(
+        .VALUE (8'd0)
+    ) u_metal_revision (
+        .revision (metal_revision)
+    );
 
     // WRITE DECODE
     wire [3:0]  write_index = s_reg_awaddr[5:2];
-    wire        write_mapped = (s_reg_awaddr[15:6] == 10'd0) && (write_index <= BUNCH_COUNT);
+    wire        write_mapped = (s_reg_awaddr[15:6] == 10'd0) && (write_index <= REVISION);
     wire        write_full = (s_reg_wstrb == 4'hF);
     wire        write_offset_ok = dp_reset && (s_reg_wdata <= 32'd3563);
     wire        write_orbits_ok = dp_reset && (s_reg_wdata >= 32'd2) && (s_reg_wdata <= 32'd4096);
@@ -179,7 +191,7 @@ module lumi_core_regs (
 
     // READ DECODE
     wire [3:0]  read_index = s_reg_araddr[5:2];
-    wire        read_mapped = (s_reg_araddr[15:6] == 10'd0) && (read_index <= BUNCH_COUNT);
+    wire        read_mapped = (s_reg_araddr[15:6] == 10'd0) && (read_index <= REVISION);
     reg  [31:0] read_value;
 
     always @(*) begin
@@ -198,6 +210,7 @@ module lumi_core_regs (
             PERIOD_INFO:   read_value = {15'd0, info_link_error, 3'd0, info_orbits};
             SCRATCH:       read_value = scratch;
             BUNCH_COUNT:   read_value = {15'd0, locked, 4'd0, bunch};
+            REVISION:      read_value = {16'd0, BASE_REVISION, metal_revision};
             default:       read_value = 32'd0;
         endcase
     end
