@@ -71,8 +71,8 @@ if {$mode eq "shift"} {
 # Every pin is a pad. The board drives each input like a drive-8 buffer and loads spi_miso and irq with 5 pF. The
 # scan-out channels adc_ch02 and adc_ch03 carry 1 pF of trace to the ADC, and in shift mode the chip drives them
 # into the tester's 5 pF. The tester then only receives on them, so they get no outside driver in shift mode: their
-# edge at the pad is 4.2 ns, rise and fall (specification, section Test), slower than the drive-8 model's
-# 4.14 ns into that load at the slow corner, which it replaces.
+# edge at the pad is 4.2 ns, rise and fall (Glauconite-LUMI specification, section Test), slower than the drive-8
+# model's 4.14 ns into that load at the slow corner, which it replaces.
 set scan_out_pins [get_ports {adc_ch02[*] adc_ch03[*]}]
 set_load 5.0 [get_ports {spi_miso irq}]
 if {$mode eq "shift"} {
