@@ -361,6 +361,11 @@ Top registers
      - RO
      - 0
      - bits 11:0 bunch number of the last crossing, bit 16 ``LOCKED``
+   * - ``0x38``
+     - ``REVISION``
+     - RO
+     - ``0x00000100``
+     - bits 15:8 base revision (1 in this release), bits 7:0 metal revision (0 in this release)
 
 A write with a strobe other than ``4'b1111`` is answered with ``SLVERR`` and has no effect, and so is a read of
 ``RELEASE``. Writes to ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` take effect only while ``DP_RESET`` is set. At other times they are
@@ -368,6 +373,9 @@ answered with ``SLVERR`` and change nothing. A value out of range is answered wi
 write to ``FLAGS`` clears the bits written as 1. A flag that is set by hardware in the same cycle as a clearing write
 stays set. A partition read that is refused sets the partition's ``QUAD_STATUS.BLOCKED_READ``, and its error
 response sets ``BUS_ERROR`` at the top. ``FLAGS.BLOCKED_READ`` is set only by the per-bunch window.
+
+The metal revision in ``REVISION`` is drawn in metal (specification, section ECO resources), so that a metal-only
+revision of the chip raises it while the base revision stays. Offset ``0x3C`` holds no register and is answered like any other unmapped offset.
 
 Per-bunch window
 ~~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
      - link resets at every FIFO pointer value and in mid-period, overflow, relock only at a new marker
    * - ``spi``
      - the first frame 200 ns after reset, earlier frames, ``rst_n`` released inside frames, the register map,
-       reads and writes of the unused offsets ``0x38`` and ``0x3C``
+       ``REVISION`` read and written, reads and writes of the unused offset ``0x3C``
    * - ``release``
      - releases with the period number, stale releases, forced clears with ``OVERRUN``, reads during a clear
    * - ``init``
@@ -101,7 +101,10 @@ one before. The host therefore lowers ``test_mode`` for 20 ns with ``spi_cs_n`` 
 window every reset mux selects its synchronizer, whose output equals the pin reset once the chip is out of reset.
 
 At the pins ``DECERR`` and ``SLVERR`` look alike: both shift out zeros and set ``BUS_ERROR``. The ``spi`` run checks
-that for ``0x38`` and ``0x3C``, and it checks the code itself only in the model.
+that for ``0x3C`` and for writes to ``REVISION``, and it checks the code itself only in the model. ``REVISION`` must
+read its value with no ``BUS_ERROR``, and again after a write of ones and a write of zeros. The register map bursts of
+the ``spi`` and ``resets`` runs end at ``REVISION``, so the word that they prefetch is ``0x3C``. The expected metal
+revision is 0 unless a run gives ``+metal_revision=N``, which is meant for a later metal-only revision of the chip.
 
 The ``wrap`` run takes the period counter over 65,535. Reaching it by periods would take 131,070 orbits, so
 ``tb/lumi_top_preload.sv``, bound into the sequence block, sets the counter to 65,534 after the lock, and the model

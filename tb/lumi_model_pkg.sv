@@ -41,9 +41,25 @@ package lumi_model_pkg;
   localparam int PERIOD_INFO        = 'h2C;
   localparam int SCRATCH            = 'h30;
   localparam int BUNCH_COUNT        = 'h34;
+  localparam int REVISION           = 'h38;
   localparam int BUNCH_WINDOW       = 'h10000;
   localparam int QUAD_WINDOW        = 'h20000;
   localparam int QUAD_WINDOW_SIZE   = 'h4000;
+
+  // REVISION
+  // A metal-only revision changes the low byte without an RTL change, so a run of such a chip gives it as
+  // +metal_revision=N.
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+
+  function automatic logic [7:0] metal_revision();
+    int unsigned value = 0;
+    void'($value$plusargs("metal_revision=%d", value));
+    return 8'(value);
+  endfunction
+
+  function automatic logic [31:0] revision_value();
+    return {16'd0, BASE_REVISION, metal_revision()};
+  endfunction
 
   // FLAG BITS
   localparam int FLAG_PERIOD_READY  = 0;
@@ -619,7 +635,7 @@ package lumi_model_pkg;
         return quad[(address - QUAD_WINDOW) / QUAD_WINDOW_SIZE].write(address % QUAD_WINDOW_SIZE, data, strobe);
       if (address >= BUNCH_WINDOW && address < BUNCH_WINDOW + 2 * BUNCHES * 4)
         return RESP_SLVERR;
-      if (address > BUNCH_COUNT + 3)    // 0x38 and 0x3C hold no register
+      if (address > REVISION + 3)       // 0x3C holds no register
         return RESP_DECERR;
       if (strobe != 4'hF)
         return RESP_SLVERR;
@@ -701,7 +717,7 @@ package lumi_model_pkg;
         end
         return RESP_OKAY;
       end
-      if (address > BUNCH_COUNT + 3)    // 0x38 and 0x3C hold no register
+      if (address > REVISION + 3)       // 0x3C holds no register
         return RESP_DECERR;
       case (address & 'hFC)
         ID:            data = ID_VALUE;
@@ -717,6 +733,7 @@ package lumi_model_pkg;
         PERIOD_INFO:   data = period_info;
         SCRATCH:       data = scratch;
         BUNCH_COUNT:   data = {15'd0, locked, 4'd0, 12'(bunch)};
+        REVISION:      data = revision_value();
         default:       return RESP_SLVERR;
       endcase
       return RESP_OKAY;

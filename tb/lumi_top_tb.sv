@@ -1384,7 +1384,7 @@ module lumi_top_tb;
         foreach (spi_read_data[j])
           if (spi_read_data[j] !== '0)
             fail($sformatf("ignored read frame %0d ns after rst_n shifted out %h", int'(1.6 * i), spi_read_data[j]));
-        read_burst(ID, 14, words, '1, 0, "registers in the frame after an ignored one");
+        read_burst(ID, 15, words, '1, 0, "registers in the frame after an ignored one");
         write_register(SCRATCH, 32'h5B00_0000 + i);
         check_register(SCRATCH, "SCRATCH written in the second frame after rst_n");
       end
@@ -1461,7 +1461,7 @@ module lumi_top_tb;
 
       // register map
       read_burst(ID, 2, words, '1, 0, "ID and CONTROL");
-      read_burst(FLAGS, 11, words, '1, 0, "top registers after reset");
+      read_burst(FLAGS, 12, words, '1, 0, "top registers after reset");
       check_register(STATUS, "STATUS after reset", STATUS_STABLE);
       for (int q = 0; q < QUADS; q++)
         read_burst(QUAD_WINDOW + q * QUAD_WINDOW_SIZE, 16, words, '1, 0, "partition registers after reset");
@@ -1480,24 +1480,48 @@ module lumi_top_tb;
       write_register(BUNCH_WINDOW + 8 * BUNCHES, 32'd1);
       read_burst(BUNCH_WINDOW + 8 * BUNCHES - 4, 2, words, '1, 0, "last per-bunch word and the one beyond");
       check_register(FLAGS, "BUS_ERROR after writes to read-only registers");
-      read_burst('h38, 2, words, '1, 0, "past the top registers");
+      read_burst('h3C, 2, words, '1, 0, "past the top registers");
       write_register('h3C, 32'h1);
 
-      // The two offsets after BUNCH_COUNT hold no register and answer DECERR. At the pins every error response
-      // gives zeros and BUS_ERROR, so the code itself is checked in the model alone.
-      for (int unsigned address = 'h38; address <= 'h3C; address += 4) begin
+      // At the pins every error response gives zeros and BUS_ERROR, so the response codes of REVISION and of the
+      // unused offset 0x3C are checked in the model alone.
+      begin
         logic [31:0] data;
         checks++;
-        if (reference().read(address, data) != RESP_DECERR || reference().write(address, '1) != RESP_DECERR)
-          fail($sformatf("model: offset %h of the top window does not answer DECERR", address));
-        clear_flags(1 << FLAG_BUS_ERROR);
-        read_register(address, data, '1, "unused top register");
-        expect_value($sformatf("read of unused top register %h", address), data, 32'd0);
-        check_register(FLAGS, "BUS_ERROR after a read of an unused top register");
-        clear_flags(1 << FLAG_BUS_ERROR);
-        write_register(address, 32'hFFFF_FFFF);
-        check_register(FLAGS, "BUS_ERROR after a write to an unused top register");
+        if (reference().read(REVISION, data) != RESP_OKAY || data !== revision_value())
+          fail($sformatf("model: REVISION reads %h, not %h with OKAY", data, revision_value()));
+        checks++;
+        if (reference().write(REVISION, '1) != RESP_SLVERR || reference().write(REVISION, '0) != RESP_SLVERR)
+          fail("model: a write to REVISION is not answered SLVERR");
+        checks++;
+        if (reference().read('h3C, data) != RESP_DECERR || data !== '0 || reference().write('h3C, '1) != RESP_DECERR)
+          fail("model: offset 3c of the top window does not answer DECERR with zeros");
       end
+
+      // REVISION reads its constant, and writes are refused and change nothing
+      clear_flags(1 << FLAG_BUS_ERROR);
+      read_register(REVISION, value, '1, "REVISION");
+      expect_value("REVISION", value, revision_value());
+      check_register(FLAGS, "no BUS_ERROR after a read of REVISION");
+      write_register(REVISION, 32'hFFFF_FFFF);
+      check_register(FLAGS, "BUS_ERROR after a write of ones to REVISION");
+      read_register(REVISION, value, '1, "REVISION after a write of ones");
+      expect_value("REVISION after a write of ones", value, revision_value());
+      clear_flags(1 << FLAG_BUS_ERROR);
+      write_register(REVISION, 32'h0000_0000);
+      check_register(FLAGS, "BUS_ERROR after a write of zeros to REVISION");
+      read_burst(BUNCH_COUNT, 2, words, '1, 0, "BUNCH_COUNT and REVISION after a write of zeros");
+      expect_value("REVISION after a write of zeros", (words.size() > 1) ? words[1] : 'x, revision_value());
+
+      // 0x3C holds no register
+      clear_flags(1 << FLAG_BUS_ERROR);
+      read_register('h3C, value, '1, "unused top register");
+      expect_value("read of unused top register 3c", value, 32'd0);
+      check_register(FLAGS, "BUS_ERROR after a read of an unused top register");
+      clear_flags(1 << FLAG_BUS_ERROR);
+      write_register('h3C, 32'hFFFF_FFFF);
+      check_register(FLAGS, "BUS_ERROR after a write to an unused top register");
+
       read_burst('h0F000, 1, words, '1, 0, "outside every window");
       read_burst('h30000, 1, words, '1, 0, "above the partition windows");
       read_burst('h3FFF8, 3, words, '1, 0, "burst past the end of the bus map");
@@ -1547,7 +1571,7 @@ module lumi_top_tb;
       if (irq !== 1'b0)
         fail("irq high after FLAGS were cleared");
       check_register(FLAGS, "FLAGS after clearing");
-      read_burst('h38, 1, words, '1, 0, "bus error raises irq");
+      read_burst('h3C, 1, words, '1, 0, "bus error raises irq");
       wait_cycles(8);
       if (irq !== 1'b1)
         fail("irq low after a bus error");
@@ -1754,7 +1778,7 @@ module lumi_top_tb;
       // reset values
       wait_crossing(lock_index + 1000);
       abort_with_reset(52, 1);
-      read_burst(ID, 14, words, '1, 0, "registers in the first frame after rst_n");
+      read_burst(ID, 15, words, '1, 0, "registers in the first frame after rst_n");
       check_register(STATUS, "STATUS after rst_n in mid-traffic", STATUS_STABLE);
 
       // rst_n at its shortest, released at stepped clk_core and clk_adc phases
