@@ -92,14 +92,14 @@ floorplan-quad: synth-quad
 	$(call layout_step,QUAD,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_quad/synth_checks.tcl)
 	$(call layout_step,QUAD,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,outline.tcl floorplan.tcl layers.tcl))
 	$(call layout_step,QUAD,2_2_floorplan_macro,2_1_floorplan,)
-	$(call layout_step,QUAD,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_quad/rows.tcl)
+	$(call layout_step,QUAD,2_3_floorplan_tapcell,2_2_floorplan_macro,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,rows.tcl spares.tcl port_edges.tcl))
 	$(call layout_step,QUAD,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,pdn.tcl pdn_checks.tcl))
 	$(call layout_stage,QUAD,2_floorplan,$(QUAD_STAMPS)/2_4_floorplan_pdn,do-2_floorplan do-2_floorplan.sdc)
 
 .PHONY: place-quad
 place-quad: floorplan-quad
 	$(call layout_step,QUAD,3_1_place_gp_skip_io,2_floorplan,)
-	$(call layout_step,QUAD,3_2_place_iop,3_1_place_gp_skip_io,$(LUMI_ROOT)/flow/lumi_quad/pins.tcl)
+	$(call layout_step,QUAD,3_2_place_iop,3_1_place_gp_skip_io,$(addprefix $(LUMI_ROOT)/flow/lumi_quad/,pins.tcl port_edges.tcl))
 	$(call layout_step,QUAD,3_3_place_gp,3_2_place_iop,$(LUMI_ROOT)/flow/lumi_quad/place_checks.tcl)
 	$(MAKE) --no-print-directory check-floorplan-quad
 
@@ -182,7 +182,8 @@ views-quad: route-quad
 # FLOORPLAN AND SCAN TARGETS
 CHECK_FLOORPLAN = openroad -exit -no_splash $(LUMI_ROOT)/scripts/check_floorplan.tcl
 QUAD_CHECK_ENV = CHECK_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_CELL_LEF) $(HIST_SRAM_LEF)" CHECK_CONFIG=$(LUMI_ROOT)/flow/lumi_quad/config.mk \
-    CHECK_LIMITS=$(LUMI_ROOT)/signoff/lumi_quad.limits.toml CHECK_UTILIZATION=56 CHECK_TOLERANCE=1 CHECK_SRAM=$(HIST_SRAM)
+    CHECK_LIMITS=$(LUMI_ROOT)/signoff/lumi_quad.limits.toml CHECK_UTILIZATION=56 CHECK_TOLERANCE=1 CHECK_SRAM=$(HIST_SRAM) \
+    CHECK_SPARE_LIMIT=57
 
 .PHONY: check-floorplan-quad
 check-floorplan-quad:
@@ -197,6 +198,12 @@ test-checks: place-quad
 	grep -q 'sg13g2_nand4_1' $(BUILD)/tests/withdrawn_cells.rpt
 	! $(QUAD_CHECK_ENV) CHECK_DEF=$(LUMI_ROOT)/tests/cases/floorplan_bad.def CHECK_REPORT=$(BUILD)/tests/floorplan_bad.rpt $(CHECK_FLOORPLAN)
 	grep -q 'FAIL' $(BUILD)/tests/floorplan_bad.rpt
+	! $(QUAD_CHECK_ENV) CHECK_SPARE_LIMIT=56 CHECK_DEF=$(QUAD_RESULTS)/3_3_place_gp.def \
+	    CHECK_REPORT=$(BUILD)/tests/floorplan_spares.rpt $(CHECK_FLOORPLAN)
+	grep -q '^FAIL  utilization with spares' $(BUILD)/tests/floorplan_spares.rpt
+	test $$(grep -c '^FAIL  ' $(BUILD)/tests/floorplan_spares.rpt) -eq 1
+	TEST_LIBERTY="$(KIT_LIB_SLOW) $(HIST_SRAM_LIB_SLOW)" TEST_DB=$(QUAD_RESULTS)/2_3_floorplan_tapcell.odb \
+	    TEST_CONFIG=$(QUAD_CONFIG) $(PNR_RUN) $(LUMI_ROOT)/tests/cases/spares_bad.tcl
 	TEST_LIBERTY="$(KIT_LIB_SLOW) $(HIST_SRAM_LIB_SLOW)" TEST_DB=$(QUAD_RESULTS)/3_3_place_gp.odb \
 	    TEST_CASES=$(LUMI_ROOT)/tests/cases $(PNR_RUN) $(LUMI_ROOT)/scripts/test_flow_checks.tcl
 	@echo "test-checks: every check failed on its bad case"
@@ -213,6 +220,7 @@ include $(LUMI_ROOT)/scripts/scan.mk
 include $(LUMI_ROOT)/scripts/flat.mk
 include $(LUMI_ROOT)/scripts/signoff.mk
 include $(LUMI_ROOT)/scripts/handoff.mk
+include $(LUMI_ROOT)/scripts/metal_trial.mk
 
 # PICTURES
 # The layout pictures under doc/images are made by these targets from the final DEF of each level.

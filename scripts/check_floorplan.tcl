@@ -1,4 +1,5 @@
-foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG CHECK_LIMITS CHECK_UTILIZATION CHECK_TOLERANCE CHECK_SRAM CHECK_REPORT} {
+foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG CHECK_LIMITS CHECK_UTILIZATION CHECK_TOLERANCE CHECK_SPARE_LIMIT CHECK_SRAM
+    CHECK_REPORT} {
     if {![info exists ::env($name)]} {
         puts stderr "check_floorplan: $name is not set"
         exit 2
@@ -67,17 +68,30 @@ set halo [expr {round([dict get $config QUAD_SRAM_HALO] * $dbu)}]
 set strip [expr {round([dict get $config QUAD_SRAM_STRIP] * $dbu)}]
 
 # UTILIZATION
+# The target holds for the design's own cells. Spare clusters and their tie cells (spare_*) are counted apart and
+# judged against a limit of their own.
 set cell_area 0.0
+set spare_area 0.0
 set sram_area 0.0
 set srams {}
 set plain_flops 0
 set scan_flops 0
+set spare_cells 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + $area}]
         lappend srams $inst
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+        if {[regexp {^sg13g2_s?dfrbpq?_} [$master getName]]} {
+            incr spare_flops
+        }
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -93,11 +107,16 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $sram_area)}]
 judge [expr {abs($utilization - $::env(CHECK_UTILIZATION)) <= $::env(CHECK_TOLERANCE)}] \
     [format "utilization %.2f%% (cells %.0f um2, core %.0f um2, SRAMs %.0f um2), target %s +- %s" \
         $utilization $cell_area $core_area $sram_area $::env(CHECK_UTILIZATION) $::env(CHECK_TOLERANCE)]
+set spare_utilization [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $sram_area)}]
+judge [expr {$spare_utilization <= $::env(CHECK_SPARE_LIMIT)}] \
+    [format "utilization with spares %.2f%% (%d spare cells, %.0f um2, %.2f%% of the cells), limit %s%%" \
+        $spare_utilization $spare_cells $spare_area [expr {100.0 * $spare_area / $cell_area}] $::env(CHECK_SPARE_LIMIT)]
 judge [expr {[microns [$die dy]] - [microns [$die dx]] > 15 && [microns [$die dy]] - [microns [$die dx]] < 27}] \
     [format "outline %.2f x %.2f um, about 21 um taller than wide" [microns [$die dx]] [microns [$die dy]]]
 
 # SCAN
 judge [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+lappend report "note  $spare_flops spare flops left out by name"
 lappend report "note  scan chains are not judged: they are stitched after this placement"
 
 # SRAM PAIR

@@ -813,18 +813,26 @@ proc trace_chain {module start_port target} {
     return $result
 }
 
-# Scan flops of a module, with those of its module instances
+# Scan flops of a module, with those of its module instances. Spare flops (spare_*) are counted apart, since they
+# stay off the chains by name.
 proc scan_flop_count {module} {
     global modules cells
     set count 0
+    set spares 0
     dict for {instance master} [dict get $modules $module instances] {
         if {[dict exists $modules $master]} {
-            incr count [scan_flop_count $master]
+            lassign [scan_flop_count $master] inner inner_spares
+            incr count $inner
+            incr spares $inner_spares
         } elseif {[dict exists $cells $master] && [dict get $cells $master scan_in] ne ""} {
-            incr count
+            if {[string match spare_* $instance]} {
+                incr spares
+            } else {
+                incr count
+            }
         }
     }
-    return $count
+    return [list $count $spares]
 }
 
 # Times at which the flops of a chain take the bit driven in the first cycle, and the shift cycles from scan input
@@ -891,12 +899,13 @@ foreach chain $chains {
 }
 
 # Every scan flop must sit on one of the chains.
-set all_flops [scan_flop_count $top]
+lassign [scan_flop_count $top] all_flops spare_flops
 set reached 0
 foreach entry $traced {
     incr reached [lindex $entry 6]
 }
 lappend report_lines "scan flops $all_flops, on the chains $reached"
+lappend report_lines "$spare_flops spare flops left out by name"
 if {$reached != $all_flops} {
     lappend faults "the chains reach $reached of $all_flops scan flops"
 }

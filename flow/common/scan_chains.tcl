@@ -1,6 +1,7 @@
 # SCAN CHAIN TRACE
 # Follows each chain from scan_in to scan_out through the buffers, inverters and delay cells that repair put in,
 # and fails on a break, a fork, a chain that ends on a synchronizer's first stage or a scan flop that no chain reaches.
+# Spare flops (spare_*) are not counted.
 proc scan_loads {net} {
     set scan_inputs {}
     set ports {}
@@ -37,11 +38,16 @@ proc check_scan_chains {} {
     set block [ord::get_db_block]
     set scan_masters [dict values $::scan_twins]
     set all_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $scan_masters} {
+        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
             incr all_flops
         }
     }
+    puts "scan chains: $spare_flops spare flops left out by name"
     set faults {}
     set reached 0
     for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {

@@ -61,11 +61,17 @@ proc falling_edge {inst} {
 }
 
 # SCAN FLOPS
+# Spare flops (spare_*) stay off the chains, so that a metal fix can take them without restitching.
 set scan_masters [dict values $::scan_twins]
 set flops {}
 set falling_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set box [$inst getBBox]
     set u [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $anchor_x) / $dbu}]
     set v [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $anchor_y) / $dbu}]
@@ -243,6 +249,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts [format "scan_stitch: %d flops in %d chains, %d falling-edge, bands %.1f um, %.0f um between flops" \
     $flop_count $chains $falling_count $band_width $total_length]
+puts "scan_stitch: $spare_flops spare flops left out by name"
 
 # CHAIN ORDER
 # Names are written as the routed netlist spells them, without the database's escapes.

@@ -37,9 +37,14 @@ if {$::scan_enable_source eq "pad"} {
 # scan_input_fallback to d. With none, such a flop keeps its scan input open.
 set swapped [dict create]
 set open_inputs 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $::scan_twins $plain]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set twin [dict get $::scan_twins $plain]
     set master [$db findMaster $twin]
     if {$master eq "NULL"} {
@@ -83,3 +88,4 @@ if {$open_inputs} {
 dict for {twin count} $swapped {
     puts [format "scan_swap: %6d %s" $count $twin]
 }
+puts "scan_swap: $spare_flops spare flops left out by name"

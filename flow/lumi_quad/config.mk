@@ -37,6 +37,17 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = $(QUAD_SRAM_HALO) $(QUAD_SRAM_HALO)
 export TAPCELL_TCL = $(LUMI_ROOT)/flow/lumi_quad/rows.tcl
+# Spare clusters go in once the rows stand, so that the grid, the placer and the tree builder all see them. Every
+# row point lies within the reach of a cluster centre, and the clusters keep the clearance from the SRAM halos, the
+# bands along the port spans and the corridor below the lower SRAM's SE corner. The strip between the SRAMs is taken
+# only where nothing outside it reaches its rows. The outline is set before them, from the design's own cells.
+export QUAD_SPARE_REACH = 200
+export QUAD_SPARE_CLEARANCE = 20
+export QUAD_SPARE_PORT_DEPTH = 60
+export QUAD_SPARE_CORNER_WIDTH = 60
+export QUAD_SPARE_SHARE_MIN = 1.0
+export QUAD_SPARE_SHARE_MAX = 1.5
+export POST_TAPCELL_TCL = $(LUMI_ROOT)/flow/lumi_quad/spares.tcl
 export PDN_TCL = $(LUMI_ROOT)/flow/lumi_quad/pdn.tcl
 export POST_PDN_TCL = $(LUMI_ROOT)/flow/lumi_quad/pdn_checks.tcl
 
@@ -57,6 +68,10 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 # cells are legal and overshoots the planned utilization. The resize step repairs them instead.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LUMI_ROOT)/flow/lumi_quad/place_checks.tcl
+# Repair buffers a net whose slew comes within 40% of the limit. Legalization can move a cell that global placement
+# left over the lower SRAM into the strip, across the SRAM from its driver, and such a net over the SRAM reads about
+# 45% more capacitance once routed than at global routing. At 20% one of them stayed 12% over the slow limit.
+export SLEW_MARGIN = 40
 export POST_DETAIL_PLACE_TCL = $(LUMI_ROOT)/flow/common/place_report.tcl
 export PLACE_REPORT_PATHS = 5
 

@@ -3,11 +3,13 @@
 source [file join [file dirname [info script]] scan_netlist.tcl]
 
 # DRIVERS
-# Each net's driving flop or buffer, and where each flop's scan input connection stands in the text
+# Each net's driving flop or buffer, and where each flop's scan input connection stands in the text. Spare cells
+# (spare_*) drive nothing and are passed over.
 set drivers [dict create]
 set scan_inputs [dict create]
 foreach cell $cells {
     lassign $cell master instance pins scan_span
+    if {[string match spare_* $instance]} continue
     if {[dict exists $pins SCD]} {
         dict set drivers [dict get $pins Q] [list flop $instance]
         dict set scan_inputs $instance [list [dict get $pins SCD] {*}$scan_span]
