@@ -114,6 +114,70 @@ check-ir-levels:
 	$(CHECK_IR_LEVELS) -partition $(IR_CHECK_QUAD_REPORT) -top $(IR_CHECK_TOP_REPORT) -limit 3 \
 	    -report $(CHECKS_BUILD)/ir_levels.rpt
 
+# SPARE CELLS AND REVISION TIES
+# Both checks read a level's final DEF and netlist, or with ECO_STAGE=placement its globally placed DEF, which is as
+# far as CI builds. ECO_QUAD_BUILD and ECO_TOP_BUILD point them at another build folder, read only.
+ECO_STAGE ?= final
+ECO_QUAD_BUILD ?= $(QUAD_BUILD)
+ECO_TOP_BUILD ?= $(TOP_BUILD)
+ECO_DEF_STAGE = $(if $(filter placement,$(ECO_STAGE)),3_3_place_gp,6_final)
+CHECK_SPARES = openroad -exit -no_splash $(LUMI_ROOT)/scripts/check_spares.tcl
+CHECK_REVISION_TIES = openroad -exit -no_splash $(LUMI_ROOT)/scripts/check_revision_ties.tcl
+ECO_PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_io.lef bondpad_70x70.lef)
+ECO_QUAD_LEFS = $(QUAD_VIEW_LEFS)
+ECO_TOP_LEFS = $(ECO_PLATFORM_LEFS) $(KIT_CELL_LEF) $(HIST_SRAM_LEF) $(TOP_SRAM_LEF) $(ECO_TOP_BUILD)/quad_views/lumi_quad.lef
+
+# Reach of a cluster from any standard cell, the partition's spare area with ties in percent of its standard-cell
+# area at placement, and the top's least number of clusters
+SPARES_DISTANCE = 200
+SPARES_QUAD_AREA = 1.0 1.5
+SPARES_TOP_CLUSTERS = 26
+
+# $(1) build folder of the level
+spares_env = SPARES_STAGE=$(ECO_STAGE) SPARES_CLOCK=clk_core SPARES_DISTANCE=$(SPARES_DISTANCE) \
+    SPARES_DEF=$(1)/results/$(ECO_DEF_STAGE).def \
+    SPARES_NETLIST=$(if $(filter final,$(ECO_STAGE)),$(1)/results/6_final.v) \
+    SPARES_TAPCELL_DEF=$(1)/results/2_3_floorplan_tapcell.def SPARES_PLACE_DEF=$(1)/results/3_3_place_gp.def \
+    SPARES_CHAINS=$(1)/results/scan_chains.txt
+SPARES_QUAD_ENV = $(call spares_env,$(ECO_QUAD_BUILD)) SPARES_LEFS="$(ECO_QUAD_LEFS)" SPARES_AREA="$(SPARES_QUAD_AREA)" \
+    SPARES_MIN_CLUSTERS=1
+SPARES_TOP_ENV = $(call spares_env,$(ECO_TOP_BUILD)) SPARES_LEFS="$(ECO_TOP_LEFS)" SPARES_AREA= \
+    SPARES_MIN_CLUSTERS=$(SPARES_TOP_CLUSTERS)
+
+.PHONY: check-spares-quad
+check-spares-quad:
+	mkdir -p $(QUAD_REPORTS) $(CHECKS_BUILD)
+	$(SPARES_QUAD_ENV) SPARES_REPORT=$(QUAD_REPORTS)/spares_check.rpt $(CHECK_SPARES) > $(CHECKS_BUILD)/spares_quad.log 2>&1 \
+	    || { status=$$?; grep -E '^(FAIL|miss)|CAN.T RUN' $(CHECKS_BUILD)/spares_quad.log | head -40; exit $$status; }
+	grep -E '^(pass|note|PASS)' $(QUAD_REPORTS)/spares_check.rpt
+
+.PHONY: check-spares-top
+check-spares-top:
+	mkdir -p $(TOP_REPORTS) $(CHECKS_BUILD)
+	$(SPARES_TOP_ENV) SPARES_REPORT=$(TOP_REPORTS)/spares_check.rpt $(CHECK_SPARES) > $(CHECKS_BUILD)/spares_top.log 2>&1 \
+	    || { status=$$?; grep -E '^(FAIL|miss)|CAN.T RUN' $(CHECKS_BUILD)/spares_top.log | head -40; exit $$status; }
+	grep -E '^(pass|note|PASS)' $(TOP_REPORTS)/spares_check.rpt
+
+# The metal revision comes from the RTL's VALUE of the tie pairs. At the placement stage the netlist is written
+# from the placed DEF, since the flow writes none before the end.
+REVISION_RTL_VALUE = $(shell sed -n "s/^ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" $(LUMI_ROOT)/rtl/top/lumi_core_regs.v)
+REVISION_LIBS = $(KIT_LIB_SLOW) $(KIT_IO_LIB_SLOW) $(HIST_SRAM_LIB_SLOW) $(TOP_SRAM_LIB_SLOW) \
+    $(ECO_TOP_BUILD)/quad_views/lumi_quad_slow.lib
+REVISION_NETLIST = $(if $(filter final,$(ECO_STAGE)),$(ECO_TOP_BUILD)/results/6_final.v,$(CHECKS_BUILD)/revision/3_3_place_gp.v)
+REVISION_ENV = REVISION_LEFS="$(ECO_TOP_LEFS)" REVISION_LIBS="$(REVISION_LIBS)" REVISION_VALUE=$(REVISION_RTL_VALUE) \
+    REVISION_DEF=$(ECO_TOP_BUILD)/results/$(ECO_DEF_STAGE).def
+REVISION_CASE = CASE_LEFS="$(ECO_TOP_LEFS)" CASE_INPUT=$(ECO_TOP_BUILD)/results/$(ECO_DEF_STAGE).def \
+    openroad -exit -no_splash $(LUMI_ROOT)/tests/cases/revision_netlist.tcl
+
+.PHONY: check-revision-ties
+check-revision-ties:
+	mkdir -p $(CHECKS_BUILD)/revision $(TOP_REPORTS)
+	$(if $(filter placement,$(ECO_STAGE)),CASE_NETLIST=$(REVISION_NETLIST) $(REVISION_CASE) > $(CHECKS_BUILD)/revision/netlist.log 2>&1)
+	$(REVISION_ENV) REVISION_NETLIST=$(REVISION_NETLIST) REVISION_REPORT=$(TOP_REPORTS)/revision_ties.rpt \
+	    $(CHECK_REVISION_TIES) > $(CHECKS_BUILD)/revision/check.log 2>&1 \
+	    || { status=$$?; grep -E '^FAIL|CAN.T RUN' $(CHECKS_BUILD)/revision/check.log; exit $$status; }
+	grep -E '^(pass|PASS)' $(TOP_REPORTS)/revision_ties.rpt
+
 .PHONY: project-checks
 project-checks: check-reset-state check-reset-state-netlist check-readout-time check-clock-nets-quad \
     check-clock-nets-top check-tm2-spacing check-ir-levels scan-sim-quad scan-sim-top
@@ -210,6 +274,45 @@ test-fill-timing-check:
 	    $(LUMI_ROOT)/scripts/fill_timing.sh > $(FILL_TIMING_CASES)/heavy.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^fill timing FAIL' $(FILL_TIMING_CASES)/heavy.rpt
 	@echo "test-fill-timing-check: the check gave 2 without fill and 1 at four times the capacitance"
+
+# SPARE AND REVISION TIE CASES
+# Each case is written from the level's real DEF into build/tests and must fail for its own reason: a spare
+# removed, a spare output driving a cell, a spare moved across the core, and a revision tie left out of the netlist.
+ECO_CASES = $(BUILD)/tests/eco
+SPARES_CASE = openroad -exit -no_splash $(LUMI_ROOT)/tests/cases/spares_check_cases.tcl
+
+# $(1) level (QUAD or TOP), $(2) case, $(3) line the report must hold
+define spares_case
+	CASE=$(2) CASE_LEFS="$(ECO_$(1)_LEFS)" CASE_INPUT=$(ECO_$(1)_BUILD)/results/$(ECO_DEF_STAGE).def \
+	    CASE_DEF=$(ECO_CASES)/$(1)_$(2).def $(if $(filter final,$(ECO_STAGE)),CASE_NETLIST=$(ECO_CASES)/$(1)_$(2).v) \
+	    $(SPARES_CASE) > $(ECO_CASES)/$(1)_$(2).log 2>&1
+	status=0; $(SPARES_$(1)_ENV) SPARES_DEF=$(ECO_CASES)/$(1)_$(2).def \
+	    $(if $(filter final,$(ECO_STAGE)),SPARES_NETLIST=$(ECO_CASES)/$(1)_$(2).v) \
+	    SPARES_REPORT=$(ECO_CASES)/$(1)_$(2).rpt $(CHECK_SPARES) > $(ECO_CASES)/$(1)_$(2)_check.log 2>&1 || status=$$?; \
+	    test $$status -eq 1
+	grep -E '$(3)' $(ECO_CASES)/$(1)_$(2).rpt
+
+endef
+
+.PHONY: test-spares-check
+test-spares-check:
+	mkdir -p $(ECO_CASES)
+	$(call spares_case,QUAD,removed,^miss  moved removed since the tapcell stage: spare_[0-9]+_nand1 )
+	$(call spares_case,QUAD,output,^miss  output spare_[0-9]+_nand0/Y drives spare_case_output to )
+	$(call spares_case,QUAD,moved,^miss  moved spare_[0-9]+_xor0 moved from )
+	$(call spares_case,TOP,removed,^miss  cluster spare_[0-9]+ lacks nand1)
+	@echo "test-spares-check: the check failed on a removed, a connected and a moved spare"
+
+.PHONY: test-revision-ties-check
+test-revision-ties-check:
+	mkdir -p $(ECO_CASES)
+	CASE_REMOVE='u_core.u_regs.u_metal_revision.g_bit[3].u_tie_lo' CASE_NETLIST=$(ECO_CASES)/revision_removed.v \
+	    $(REVISION_CASE) > $(ECO_CASES)/revision_removed.log 2>&1
+	status=0; $(REVISION_ENV) REVISION_NETLIST=$(ECO_CASES)/revision_removed.v REVISION_REPORT=$(ECO_CASES)/revision_removed.rpt \
+	    $(CHECK_REVISION_TIES) > $(ECO_CASES)/revision_removed_check.log 2>&1 || status=$$?; test $$status -eq 1
+	grep '^FAIL  bit 3: u_core.u_regs.u_metal_revision.g_bit\[3\].u_tie_lo is not in the netlist' \
+	    $(ECO_CASES)/revision_removed.rpt
+	@echo "test-revision-ties-check: the check failed on a tie pair without its tie-lo cell"
 
 .PHONY: test-project-checks
 test-project-checks: test-reset-state-check test-readout-time-check test-clock-net-check test-tm2-spacing-check \

@@ -39,7 +39,10 @@ step quad-views make views-quad
 step top-place make place-top
 signoff_step top-function signoff/lumi_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so-top-function
 signoff_step top-early signoff/lumi_top.toml --early build/lumi_top/results/3_3_place_gp.def
-step check-bad-inputs make test-checks test-checks-top test-project-checks test-fill-timing-check
+# The spare and revision tie checks stop at the placed DEFs here, since the top is not routed in CI.
+step eco-placed make ECO_STAGE=placement check-spares-quad check-spares-top check-revision-ties
+step check-bad-inputs make ECO_STAGE=placement test-checks test-checks-top test-project-checks test-fill-timing-check \
+    test-spares-check test-revision-ties-check
 
 echo
 if [ "$failed" -gt 0 ]; then
