@@ -9,7 +9,7 @@ if {![info exists report_inside]} {
 }
 
 foreach name {REPORT_DB REPORT_LIBS REPORT_SDC REPORT_RC REPORT_RULES REPORT_CLOCK REPORT_PARTITION REPORT_SPREAD
-        REPORT_FILE} {
+        REPORT_SPARE_RADIUS REPORT_SPARE_SKEW REPORT_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
@@ -60,11 +60,11 @@ set sinks {}
 set tree_cells 0
 set single_load 0
 set gates 0
-set pending [list [list [$port getNet] 0 0 0]]
+set pending [list [list [$port getNet] 0 0 0 ""]]
 set seen [dict create]
 while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item net depth inverted gated
+    lassign $item net depth inverted gated end
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
     foreach iterm [$net getITerms] {
@@ -76,7 +76,7 @@ while {[llength $pending]} {
         switch -glob $master_name {
             bondpad_* - sg13g2_antennanp {}
             sg13g2_IOPadIn {
-                lappend pending [list [[$inst findITerm p2c] getNet] $depth $inverted $gated]
+                lappend pending [list [[$inst findITerm p2c] getNet] $depth $inverted $gated $end]
             }
             sg13g2_buf_* - sg13g2_inv_* {
                 set inverter [string match sg13g2_inv_* $master_name]
@@ -86,16 +86,19 @@ while {[llength $pending]} {
                 if {$loads == 1} {
                     incr single_load
                 }
-                lappend pending [list $output [expr {$depth + 1}] [expr {$inverted ^ $inverter}] $gated]
+                set below [expr {[string match clk_trunk_tap_* [$inst getName]] ? [$inst getName] : $end}]
+                lappend pending [list $output [expr {$depth + 1}] [expr {$inverted ^ $inverter}] $gated $below]
             }
             sg13g2_*lgcp_* {
                 if {$pin_name ne "CLK"} continue
                 incr gates
-                lappend pending [list [[$inst findITerm GCLK] getNet] $depth $inverted 1]
+                lappend pending [list [[$inst findITerm GCLK] getNet] $depth $inverted 1 $end]
             }
             default {
                 if {[$master isBlock] || [$master isSequential]} {
-                    lappend sinks [list "[$inst getName]/$pin_name" $master_name $depth $inverted $gated]
+                    lassign [$iterm getAvgXY] found x y
+                    lappend sinks [list "[$inst getName]/$pin_name" $master_name $depth $inverted $gated $x $y \
+                        [string match spare_* [$inst getName]] $net $end]
                 } else {
                     error "clock net [$net getName] reaches [$inst getName] ($master_name), which the walk can't pass"
                 }
@@ -116,10 +119,11 @@ proc latency_of {pin inverted} {
 
 set groups [dict create]
 set partition_pins [dict create]
+set spares {}
 set deepest 0
 set deepest_pin ""
 foreach sink $sinks {
-    lassign $sink pin master_name depth inverted gated
+    lassign $sink pin master_name depth inverted gated x y spare net end
     if {$depth > $deepest} {
         set deepest $depth
         set deepest_pin $pin
@@ -127,6 +131,10 @@ foreach sink $sinks {
     set latency [latency_of $pin $inverted]
     if {$master_name eq $partition_master} {
         dict set partition_pins $pin [list $latency $depth]
+        continue
+    }
+    if {$spare} {
+        lappend spares [list $pin $latency $x $y $net $end]
         continue
     }
     if {[[[ord::get_db] findMaster $master_name] isBlock]} {
@@ -173,7 +181,92 @@ foreach group {registers "SRAM clock pins" "gated registers"} {
 lappend lines [format "tree: %d buffers and inverters, %d with a single load, %d clock gates, depth %d (%s)" \
     $tree_cells $single_load $gates $deepest $deepest_pin]
 
+# SPARE FLOPS
+# A spare flop must hang on a leaf net of the tree, one that drives no further tree cell, and lie within the tree
+# builder's skew bound, REPORT_SPARE_SKEW, of every other sink below the same trunk end, whose tree the builder
+# balanced with it. How far it lies outside the range of those sinks, and of the sinks within REPORT_SPARE_RADIUS
+# of it (or the nearest eight), is noted.
+proc leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|[a-z]*lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc range_margin {latency times} {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    return [list $low $high [expr {min($latency - $low, $high - $latency)}]]
+}
+
+set spare_faults {}
+if {[llength $spares]} {
+    set radius [expr {$::env(REPORT_SPARE_RADIUS) * [$block getDbUnitsPerMicron]}]
+    set skew $::env(REPORT_SPARE_SKEW)
+    set others [lmap sink $sinks {
+        lassign $sink pin master_name depth inverted gated x y spare net end
+        if {$spare || $master_name eq $partition_master} continue
+        list [latency_of $pin $inverted] $x $y $end
+    }]
+    set leaves 0
+    set within 0
+    set end_margin Inf
+    set near_margin Inf
+    foreach item $spares {
+        lassign $item pin latency x y net end
+        if {[leaf_net $net]} {
+            incr leaves
+        } else {
+            lappend spare_faults "$pin hangs on [$net getName], which drives further tree cells"
+        }
+        set same_end [lmap other $others {
+            if {[lindex $other 3] ne $end} continue
+            lindex $other 0
+        }]
+        if {$end eq "" || ![llength $same_end]} {
+            lappend spare_faults "$pin lies below no trunk end with other sinks"
+            continue
+        }
+        lassign [range_margin $latency $same_end] low high margin
+        set end_margin [expr {min($end_margin, $margin)}]
+        if {$margin >= 0} {
+            incr within
+        }
+        if {$latency < $high - $skew || $latency > $low + $skew} {
+            lappend spare_faults [format "%s at %.3f ns lies more than %.3f ns from one of the %d other sinks below\
+                %s, %.3f to %.3f ns" $pin $latency $skew [llength $same_end] $end $low $high]
+        }
+        set by_distance [lsort -real -index 0 [lmap other $others {
+            list [expr {hypot([lindex $other 1] - $x, [lindex $other 2] - $y)}] [lindex $other 0]
+        }]]
+        set near [lmap entry $by_distance {
+            if {[lindex $entry 0] > $radius} break
+            lindex $entry 1
+        }]
+        if {[llength $near] < 8} {
+            set near [lmap entry [lrange $by_distance 0 7] {lindex $entry 1}]
+        }
+        set near_margin [expr {min($near_margin, [lindex [range_margin $latency $near] 2])}]
+    }
+    set times [lmap item $spares {lindex $item 1}]
+    lappend lines [format "spare flops %d, on leaf nets %d, latency %.3f to %.3f ns" [llength $spares] $leaves \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    lappend lines [format "spare flops within the range of the other sinks below their trunk end %d of %d, the\
+        furthest %.3f ns outside" $within [llength $spares] [expr {max(0.0, -$end_margin)}]]
+    lappend lines [format "spare flops against the sinks near them: the furthest %.3f ns outside their range" \
+        [expr {max(0.0, -$near_margin)}]]
+}
+
 set ::report_status 0
+foreach fault $spare_faults {
+    lappend lines "FAIL spare flop $fault"
+    set ::report_status 1
+}
+if {[llength $spares] && ![llength $spare_faults]} {
+    lappend lines "PASS spare flops"
+}
 if {$pin_spread > $::env(REPORT_SPREAD)} {
     lappend lines [format "FAIL partition clock pins spread over %.3f ns, more than %.3f ns" $pin_spread \
         $::env(REPORT_SPREAD)]

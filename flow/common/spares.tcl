@@ -24,10 +24,11 @@ set ::spare_tied_pins {
 }
 set ::spare_tie_fanout 7
 
-# Rows of the block by their lower edge, with their orientation
-proc spare_row_at {block y} {
+# Row of the block whose lower edge is at Y and which holds X. A height can have several rows side by side.
+proc spare_row_at {block x y} {
     foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == $y} {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
             return $row
         }
     }
@@ -59,7 +60,7 @@ proc spare_cluster {name x y clock_net} {
     set ties {}
     set tied {}
     foreach cells $::spare_rows {
-        set row [spare_row_at $block $row_y]
+        set row [spare_row_at $block $row_x $row_y]
         if {$row eq "NULL"} {
             error "spares: cluster $name has no row at [expr {$row_y / 1000.0}] um"
         }

@@ -57,4 +57,21 @@ if {$::env(CASE) eq "late_partition_clock"} {
     exit
 }
 
+# SPARE FLOP OFF THE LEAVES
+# spare_00_ff0 takes its clock from the centre tap of the trunk, above the tree that the builder made there.
+if {$::env(CASE) eq "spare_off_leaf"} {
+    read_db $::env(CASE_INPUT)
+    set block [ord::get_db_block]
+    set flop [$block findInst spare_00_ff0]
+    set net [$block findNet clknet_trunk_tap_centre]
+    if {$flop eq "NULL" || $net eq "NULL"} {
+        error "bad_cases: no spare_00_ff0 or centre tap in $::env(CASE_INPUT)"
+    }
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    write_db $::env(CASE_OUTPUT)
+    exit
+}
+
 error "bad_cases: unknown case $::env(CASE)"

@@ -160,10 +160,25 @@ foreach iterm [[output_net $north_strip] getITerms] {
 # SINKS TO TAPS
 # A partition goes to its own tap, a clock gate to its own, a sink within a bank pair to that pair's tap, and
 # every other sink to the centre tap. The pair's outline counts, not the strip's, because an SRAM's clock pin
-# lies just inside the SRAM.
+# lies just inside the SRAM. The outline reaches on to the core's edge away from the centre, since a sink out
+# there, such as a spare flop beside the west or east pads, lies nearer the pair's tap than the centre's.
 proc in_box {x y box} {
     lassign $box x0 y0 x1 y1
     return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+set core [$block getCoreArea]
+foreach bank {0 1 2 3} {
+    lassign [dict get $pairs $bank] x0 y0 x1 y1
+    if {$x1 <= $centre_x0} {
+        set x0 [$core xMin]
+    } elseif {$x0 >= $centre_x1} {
+        set x1 [$core xMax]
+    } elseif {$y1 <= $centre_y0} {
+        set y0 [$core yMin]
+    } else {
+        set y1 [$core yMax]
+    }
+    dict set pairs $bank [list $x0 $y0 $x1 $y1]
 }
 set moved [dict create]
 foreach iterm [[output_net $north_strip] getITerms] {

@@ -44,6 +44,11 @@ export FASTROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/layers.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal2
 export TAPCELL_TCL = $(LUMI_ROOT)/flow/lumi_top/rows.tcl
+# Spare clusters and the metal revision ties are placed on the cut rows. Every point of the top's rows must lie
+# within SPARE_LIMIT um of a cluster's centre, and the grid aims at SPARE_REACH to leave room for snapping.
+export POST_TAPCELL_TCL = $(LUMI_ROOT)/flow/lumi_top/spares.tcl
+export SPARE_LIMIT = 200
+export SPARE_REACH = 192
 export PDN_TCL = $(LUMI_ROOT)/flow/lumi_top/pdn.tcl
 export POST_PDN_TCL = $(LUMI_ROOT)/flow/lumi_top/pdn_checks.tcl
 

@@ -44,3 +44,26 @@ set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 puts [format "outline: partition %.2f x %.2f um, arms %.2f and %.2f um, core %.2f x %.2f um, die %.0f um" \
     $quad_width $quad_height $arm_width $arm_height $core_width $core_height $die]
+
+# METAL REVISION TIES
+# The floorplan step next removes cells without loads and gives every tie load a tie cell of its own, which took
+# away all sixteen revision ties, the tie-hi cells with their open outputs too. They and their nets are marked
+# dont_touch here, ahead of both, and every other tie cell is still split as before.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_metal_revision\.g_bit\\?\[[0-7]\\?\]\.u_tie_(hi|lo)$} [$inst getName]]} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] != 16} {
+    error "outline: [llength $revision_ties] metal revision tie cells, not 16"
+}
+foreach inst $revision_ties {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+puts "outline: 16 metal revision tie cells and their nets kept"

@@ -47,12 +47,18 @@ if {$partition_clock eq "NULL" || [$partition_clock getNet] eq "NULL"} {
 set core_tree [lindex [clock_of [$partition_clock getNet]] 0]
 
 # SCAN FLOPS
-# Fields: instance, x, y, tree, clock, falling, first synchronizer stage
+# Fields: instance, x, y, tree, clock, falling, first synchronizer stage. The spare flops are scan flops too, but
+# they hold no state and stay out of the chains, so they are left out by name.
 set scan_masters [dict values $::scan_twins]
 set flops {}
+set spare_flops 0
 set inverted_nets [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
         error "scan_stitch: [$inst getName] has no clock"
@@ -65,6 +71,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y $tree $clock $falling [string match {*.stage1*} [$inst getName]]]
 }
 set flop_count [llength $flops]
+puts "scan_stitch: $spare_flops spare flops left out by name"
 if {$flop_count < 2 * $chains} {
     error "scan_stitch: $flop_count scan flops for $chains chains"
 }

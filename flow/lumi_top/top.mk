@@ -77,7 +77,7 @@ floorplan-top: synth-top
 	$(call layout_step,TOP,1_synth,1_2_yosys,$(LUMI_ROOT)/flow/lumi_top/synth_checks.tcl)
 	$(call layout_step,TOP,2_1_floorplan,1_synth,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,outline.tcl pads.tcl floorplan.tcl fence_followers.tcl layers.tcl tracks.tcl))
 	$(call layout_step,TOP,2_2_floorplan_macro,2_1_floorplan,)
-	$(call layout_step,TOP,2_3_floorplan_tapcell,2_2_floorplan_macro,$(LUMI_ROOT)/flow/lumi_top/rows.tcl)
+	$(call layout_step,TOP,2_3_floorplan_tapcell,2_2_floorplan_macro,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,rows.tcl spares.tcl))
 	$(call layout_step,TOP,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,pdn.tcl pdn_checks.tcl tm2_spacing.tcl))
 	$(call layout_stage,TOP,2_floorplan,$(TOP_STAMPS)/2_4_floorplan_pdn,do-2_floorplan do-2_floorplan.sdc)
 
@@ -144,13 +144,17 @@ test-checks-top: floorplan-top
 # CLOCK REPORT
 # The clk_core tree at the slow corner with the partition's timing view, from the routed layout or, with
 # TOP_CLOCK_STAGE=4_1_cts, from the tree step. The partition clock pins may lie 0.1 ns apart at most, as the
-# specification's section Clock trees states.
+# specification's section Clock trees states. Each spare flop must hang on a leaf of the tree and lie within the
+# tree builder's skew bound of the other sinks below its trunk end.
 TOP_CLOCK_STAGE ?= 6_final
+TOP_CTS_MAX_SKEW := $(shell sed -n 's/^export CTS_MAX_SKEW = //p' $(TOP_CONFIG))
 TOP_CLOCK_LIBS = $(KIT_LIB_SLOW) $(KIT_IO_LIB_SLOW) $(TOP_SRAM_LIB_SLOW) $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib
 TOP_CLOCK_REPORT = REPORT_LIBS="$(TOP_CLOCK_LIBS)" REPORT_SDC=$(TOP_SDC) \
     REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
     REPORT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-    REPORT_CLOCK=clk_core REPORT_PARTITION=lumi_quad REPORT_SPREAD=0.1 $(PNR_RUN) $(LUMI_ROOT)/scripts/clock_report.tcl
+    REPORT_CLOCK=clk_core REPORT_PARTITION=lumi_quad REPORT_SPREAD=0.1 REPORT_SPARE_RADIUS=200 \
+    REPORT_SPARE_SKEW=$(TOP_CTS_MAX_SKEW) \
+    $(PNR_RUN) $(LUMI_ROOT)/scripts/clock_report.tcl
 
 .PHONY: clock-report-top
 clock-report-top:
@@ -159,7 +163,8 @@ clock-report-top:
 	    $(TOP_CLOCK_REPORT) > $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log 2>&1 || { grep '^CLOCK' $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log; exit 1; }
 	grep '^CLOCK' $(TOP_LOGS)/clock_$(TOP_CLOCK_STAGE).log
 
-# The report must fail with status 1, not 2, on the tree step's layout with one partition clock pin delayed.
+# The report must fail with status 1, not 2, on the tree step's layout with one partition clock pin delayed, and on
+# one with a spare flop moved up to the centre tap of the trunk.
 .PHONY: test-clock-report-top
 test-clock-report-top: cts-top
 	mkdir -p $(TOP_CASES)
@@ -168,8 +173,28 @@ test-clock-report-top: cts-top
 	status=0; REPORT_DB=$(TOP_CASES)/late_partition_clock.odb REPORT_FILE=$(TOP_CASES)/late_partition_clock.rpt \
 	    $(TOP_CLOCK_REPORT) > $(TOP_CASES)/late_partition_clock_report.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^FAIL partition clock pins spread' $(TOP_CASES)/late_partition_clock.rpt
-	@echo "test-clock-report-top: the clock report failed on its bad case"
+	CASE=spare_off_leaf CASE_INPUT=$(TOP_RESULTS)/4_1_cts.odb CASE_OUTPUT=$(TOP_CASES)/spare_off_leaf.odb \
+	    $(PNR_RUN) $(TOP_BAD_CASE) > $(TOP_CASES)/spare_off_leaf.log 2>&1
+	status=0; REPORT_DB=$(TOP_CASES)/spare_off_leaf.odb REPORT_FILE=$(TOP_CASES)/spare_off_leaf.rpt \
+	    $(TOP_CLOCK_REPORT) > $(TOP_CASES)/spare_off_leaf_report.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^FAIL spare flop spare_00_ff0/CLK hangs on clknet_trunk_tap_centre' $(TOP_CASES)/spare_off_leaf.rpt
+	@echo "test-clock-report-top: the clock report failed on both bad cases"
 
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# SPARE PLACEMENT
+SPARE_CASES := $(BUILD)/tests/spares
+
+# The spare script must stop the step when the clusters lie too far apart: at twice its reach the grid leaves rows
+# beyond the limit.
+.PHONY: test-spare-coverage-top
+test-spare-coverage-top: floorplan-top
+	mkdir -p $(SPARE_CASES)/results $(SPARE_CASES)/logs
+	cp $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_RESULTS)/2_1_floorplan.sdc $(SPARE_CASES)/results/
+	status=0; $(call orfs,TOP) RESULTS_DIR=$(SPARE_CASES)/results LOG_DIR=$(SPARE_CASES)/logs \
+	    SPARE_REACH=$$(( 2 * $(shell sed -n 's/^export SPARE_REACH = //p' $(TOP_CONFIG)) )) \
+	    do-2_3_floorplan_tapcell > $(SPARE_CASES)/coverage.log 2>&1 || status=$$?; test $$status -ne 0
+	grep -q 'spares: a row lies .* um from the nearest cluster, over [0-9]* um' $(SPARE_CASES)/coverage.log
+	@echo "test-spare-coverage-top: the spare script stopped on clusters too far apart"

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] scan_netlist.tcl]
 
 # DRIVERS
 # Each net's driver among the scan flops, the plain hop flops and the buffers, inverters and delay cells of
-# repair, and where each scan flop's scan input connection stands in the text
+# repair, and where each scan flop's scan input connection stands in the text. A spare buffer or inverter has no
+# output net and drives nothing.
 set drivers [dict create]
 set scan_inputs [dict create]
 foreach cell $cells {
@@ -14,7 +15,8 @@ foreach cell $cells {
         dict set scan_inputs $instance [list [dict get $pins SCD] {*}$scan_span]
     } elseif {[regexp {^sg13g2_dfrbpq?_\d+$} $master] && [dict exists $pins Q]} {
         dict set drivers [dict get $pins Q] [list hop $instance [dict get $pins D]]
-    } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} $master] && [dict exists $pins A]} {
+    } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} $master] && [dict exists $pins A] &&
+            ([dict exists $pins X] || [dict exists $pins Y])} {
         set output [expr {[dict exists $pins X] ? [dict get $pins X] : [dict get $pins Y]}]
         dict set drivers $output [list buffer $instance [dict get $pins A]]
     }
