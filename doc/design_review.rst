@@ -3,7 +3,7 @@ Glauconite-LUMI design review
 
 The architecture was reviewed against the requirements before design work started. Every fault was shown with a
 concrete failing case, and the architecture was changed to remove it. R1 to R11 come from the first review, R12 to
-R16 from a second review of the changed architecture. Section names refer to the Glauconite-LUMI specification and
+R16 from a second review of the changed architecture, and E1 to E4 from a review of the ECO resources of release 1.1. Section names refer to the Glauconite-LUMI specification and
 the Glauconite-LUMI interface.
 
 .. list-table::
@@ -145,3 +145,38 @@ the Glauconite-LUMI interface.
        neither touches the SRAM nor delays the clear.
      - ``lumi_top_tb +test=release`` and ``lumi_quad_tb +test=blocked``: histogram and per-bunch reads during a release clear and a forced
        clear.
+   * - E1
+     - A spare flop with its clock tied low is an unclocked register, and the placement step's unclocked-register
+       check stops on it at both levels. Clocking it later means a new sink on a leaf already built to the fanout
+       limit of 8, and the cluster's one drive-4 inverter gives only a falling edge. A plain flop also fails the
+       floorplan check, which wants every flop a scan flop.
+     - serious
+     - Spare flops are of the scan type and clocked as ordinary, balanced sinks of their area's ``clk_core`` tree,
+       with data and scan enable low and reset asserted. They are left out of the chains by name, and the scan
+       checks say so (specification, section ECO resources).
+     - Placement checks of both levels with the spares in. ``make check-spares-quad`` and ``check-spares-top``: every
+       spare flop on a ``clk_core`` clock net and in no chain. ``make scan-sim-quad`` and ``scan-sim-top``.
+   * - E2
+     - Synthesis deletes a tie cell whose output is open, so the unused half of each revision pair is lost. The
+       release passes, but the first metal revision then needs a new cell, which breaks the frozen base layers.
+     - serious
+     - All 16 revision tie cells are kept through synthesis and every later step, placed side by side and locked.
+     - ``make check-revision-ties``: eight adjacent pairs in the final netlist and DEF, one output of each open, the
+       bit nets reaching the read logic. It fails on a netlist with one tie removed (``make test-revision-ties-check``).
+       The metal-only trial moves bit 0 with the frozen check passing.
+   * - E3
+     - The top's 200 um coverage can't fit into 1.5% of its cell area, since the 336.5 um deep SRAMs cut its rows
+       apart: at least 26 clusters are needed. A tie cell for each tied pin nearly doubles a cluster, and in the
+       partition 1.5% of spares would then reach 57.5% utilization.
+     - minor
+     - The top's cluster count follows the coverage, as it has no utilization target. Each cluster shares five tie
+       cells, and the partition's band of 1.0 to 1.5% counts them.
+     - ``make check-spares-quad`` and ``check-spares-top``: coverage, cluster count and area. ``make
+       check-floorplan-quad``: utilization with and without spares, at most 57% with them.
+   * - E4
+     - The revision tie cells have Metal1 pins, so every revision change opens Via1 and Metal2 at the top, even for a
+       fix made on Metal3 inside a partition.
+     - minor
+     - No deeper programmable link is drawn. A change that uses a spare opens Via1 and Metal2 anyway, since spare pins
+       are on Metal1. The specification says which layers a revision change opens.
+     - The metal-only trial lists the layers it changed.

@@ -609,6 +609,118 @@ the 4.14 ns rising edge that the drive-8 model gave on these pins with the 5 pF 
 the routed top of release 1.0), so the paths from these pins into the chip are timed with an edge at least as slow as
 before.
 
+ECO resources
+-------------
+
+Release 1.1 is a base for changes made in metal alone. Each level carries clusters of spare cells, and the top's
+``REVISION`` register reads a metal revision that is drawn in metal, so that software can tell such a change
+(interface, section Top registers). The next revision after this base changes only metal and via layers. Its
+sign-off compares it with this base rebuilt from its commit, and the cells, their places, the pins and the outline
+must be unchanged.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds the cells below, from the lot-qualified list (section Cell list). Every spare is named
+``spare_NN_role``, with ``NN`` the cluster's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sdfrbpq_1``
+     - 2
+     - scan reset flop, the type the design uses
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - two-input gates
+   * - ``inv_2``
+     - 2
+     - inverters (``inv_1`` is withdrawn)
+   * - ``buf_2``
+     - 1
+     - buffer
+   * - ``mux2_1``, ``xor2_1``, ``xnor2_1``
+     - 1 each
+     -
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - AOI and OAI with two inputs in a stack
+   * - ``inv_4``
+     - 1
+     - inverter for a clock net
+   * - ``antennanp``
+     - 2
+     - diodes for the change's own antenna repair
+   * - ``tielo``
+     - 5
+     - shared tie cells
+
+The cells lie in two abutting rows about 40 um long, 266.7 um2 of spares and 36.3 um2 of tie cells, 303.0 um2 in
+all. Every data input is tied low through one of the cluster's five tie cells, at most seven inputs to a tie, so
+that the tie nets stay under the kit's fanout limit of 8. Each spare flop then holds its data and scan enable low
+and its reset asserted. Outputs are open, and the diodes' pins too.
+
+The spare flops are clocked. Each is an ordinary sink of its area's ``clk_core`` tree, balanced with the rest, so
+that a change can use it without adding a sink to a leaf that already drives 8. They are left out of the scan chains
+by name, and the scan checks report them as left out.
+
+The clusters and their tie cells are placed and locked at the floorplan, after the rows and before global placement,
+so that the design places around them. The gates, ties and tie nets are marked dont_touch, so that no repair,
+resizing or buffering step changes them. The flops are not, because the tree builder stops on a dont_touch sink.
+Their place is locked like the others'.
+
+Coverage and area
+~~~~~~~~~~~~~~~~~
+
+Every standard cell of a level lies within 200 um of a cluster, centre to centre, so that a change reaches a spare
+with a short wire.
+
+- Partition. Cells at placement are 297,493 um2 (release 1.0.1), so the band of 1.0 to 1.5% with ties is 2,975 to
+  4,462 um2, or 10 to 14 clusters. Each cluster adds 0.057 points of utilization over the 531,955 um2 beside the
+  SRAMs, and 14 clusters would give 56.7%, within the limit of 57%. The clusters are chosen farthest point first
+  over the rows E and S of the SRAMs, 20 um clear of the SRAM halos and 60 um clear of the port spans and of the
+  corridor below the lower SRAM's SE corner, where global routing is tightest. The strip between the SRAMs holds
+  about 620 cells that no cluster outside it reaches, so two clusters stand in it, away from its mouth. This gives
+  11 clusters (3,333 um2, 1.12%) and 56.55% with the spares. The outline stays the one that 56% gives for the
+  synthesized cells, because the spares are placed after it is set.
+- Top. The top's rows lie in the cross between the SRAM pairs and the partitions, and beside the pads. The 336.5 um
+  deep SRAMs cut them apart, so coverage rather than area sets the count: 9 clusters in the centre, 3 in each of
+  the four strips between the SRAMs of a pair and 3 at each end of the west and east arms, 27 in all (8,181 um2,
+  about 2% of the top's cell area at placement). None lies inside a partition outline or over an SRAM. Four row
+  pieces at the ends of the north and south arms are 11.5 um long, too short for a cluster, and 400 um from the
+  nearest one, so they are blocked for placement.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Each of the eight metal-revision bits has its own ``tiehi`` and ``tielo`` cell, placed side by side in one row and
+locked (``lumi_metal_revision``). The bit's net runs from one of the two to the read logic of ``REVISION``, and the
+other cell's output is open. Both cells are kept through synthesis and marked dont_touch in the layout, because the
+flow otherwise deletes a tie cell with an open output and puts a tie of its own beside each load. No constant is
+folded through them, so the bit stays a net that metal can move.
+
+A bit is changed by cutting its net from the pin of one cell and joining it to the other's. The tie pins are on
+Metal1, so such a change opens Via1 and Metal2 at the top as well as Metal1. A change that uses a spare opens these
+layers anyway, since spare pins are on Metal1 too, so no deeper programmable link is drawn. A partition has no
+revision of its own. A metal change of a partition raises the chip's metal revision.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on this base is made as follows:
+
+- The RTL and scripts of the base stay as they are, so that make rebuilds its routed database. The change is a
+  script on that database, and any RTL change, the new metal revision included, is a patch in ``eco/`` that make
+  applies to a copy.
+- The script reconnects spare pins and revision bits and cuts the nets it frees, then routes the touched nets
+  incrementally. Cells are neither added, removed nor moved, fill cells included.
+- The change redraws the metal fill of the level on the layers it changed. The base layers stay.
+- Its sign-off configuration has the same limits, a ``[frozen]`` table against the base with
+  ``keep = ["base_layers", "pins", "outline"]``, and its own targets.
+
 Cell counts
 -----------
 
