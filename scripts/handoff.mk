@@ -62,6 +62,18 @@ define handoff_sdc
 
 endef
 
+# BASE OF THE NEXT CHANGE
+# A metal-only change starts from the routed database of each level. Their checksums in the manifest show whether
+# a later rebuild from the same commit gives the same base.
+# $(1) level
+define handoff_base
+	mkdir -p $(HANDOFF)/$(call lc,$(1))/base
+	$(call handoff_copy,$($(1)_RESULTS)/6_final.def,$(call lc,$(1))/base/$(call lc,$(1)).def,6_final)
+	$(call handoff_copy,$($(1)_RESULTS)/6_final.odb,$(call lc,$(1))/base/$(call lc,$(1)).odb,6_final)
+
+endef
+lc = $(if $(filter QUAD,$(1)),lumi_quad,lumi_top)
+
 # LUMI_QUAD
 HANDOFF_QUAD_DB = $(QUAD_RESULTS)/6_final.odb
 HANDOFF_QUAD_LIBS = $(QUAD_VIEW_LIBS_slow_1p08V_125C)
@@ -90,4 +102,5 @@ handoff-files: spef-top check-cells-quad check-cells-top
 	$(call handoff_copy,$(TOP_SDC),lumi_top/lumi_top.sdc,source)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(TOP_VIEWS)/lumi_top_$(corner).spef,lumi_top/lumi_top_$(corner).spef,extraction of 6_final))
 	$(foreach report,synth $(CELL_CHECK_STEPS) 6_final,$(call handoff_copy,$(TOP_REPORTS)/cells.$(report).rpt,lumi_top/reports/cells.$(report).rpt,$(report)))
+	$(foreach level,QUAD TOP,$(call handoff_base,$(level)))
 	LUMI_ROOT=$(LUMI_ROOT) bash $(LUMI_ROOT)/scripts/handoff_manifest.sh $(HANDOFF)
