@@ -56,6 +56,11 @@ its ``make signoff`` and release runs) ``make handoff`` took 106 s at 8 threads 
      - both
      - The withdrawn-cell report of each stage from synthesis to the final netlist, 16 per level. Each ends in
        ``PASS`` or ``FAIL`` and is written again by ``make handoff``, which stops on a withdrawn cell.
+   * - ``base/<level>.def``, ``base/<level>.odb``
+     - both
+     - The final routed database of the level (``6_final``) in DEF and in the router's own format, the start of a
+       metal-only change. Their SHA-256 in the manifest shows whether a rebuild from the same commit gives the same
+       base.
    * - ``lumi_quad.lef``
      - partition
      - Outline (a whole number of 0.48 um sites wide and 3.78 um rows tall), signal pins on Metal2 (S edge) and
@@ -71,6 +76,20 @@ its ``make signoff`` and release runs) ``make handoff`` took 106 s at 8 threads 
 ``tree_status.txt`` beside it holds ``git status --porcelain`` of that moment.
 
 The top has no LEF or Liberty view of its own, since it is the chip.
+
+Spare cells and the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for a later change in metal alone (Glauconite-LUMI specification, section
+ECO resources). Their cells are named ``spare_NN_role`` and appear in the netlists like any other cell, with every
+data input on a tie cell of their cluster and every output open. The spare antenna diodes have an open pin and are
+left out of ``<level>.v`` with the other cells that carry no signal. The partition's spares lie inside its outline
+and under its abstract's obstructions, so the top sees nothing of them. The spare flops are clock sinks of each
+level's ``clk_core`` tree and are in no scan chain.
+
+The top's ``REVISION`` register (offset ``0x38``) reads base revision 1 and metal revision 0 in this release. The
+metal revision is drawn from eight pairs of tie cells (``u_core.u_regs.u_metal_revision.g_bit[i]``), which are
+locked and marked dont_touch. A metal-only change of either level raises it.
 
 Corners
 ~~~~~~~
