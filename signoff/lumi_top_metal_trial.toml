@@ -13,6 +13,26 @@ def = "build/metal_trial/trial.def"
 name = "func"
 sdc = ["constraints/lumi_top.sdc"]
 
+# SCAN AND CORNERS
+# As in the top's own configuration, so that the trial's netlist is compared the same way.
+[[inserted]]
+hold = { scan_en = 0, "u_quad*/scan_in*" = 0 }
+ports = ["adc_ch02[0]", "adc_ch02[1]", "adc_ch02[2]", "adc_ch02[3]", "adc_ch03[0]", "adc_ch03[1]", "adc_ch03[2]", "adc_ch03[3]"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's segments stitched ahead of the partitions' scan inputs by the layout flow; the scan outputs share the ADC channels adc_ch02 and adc_ch03"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [frozen]
 start = "build/metal_trial/base.def"
 keep = ["base_layers", "pins", "outline"]
