@@ -294,6 +294,61 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - as top-final-5
      - ``release_2.rst``
+   * - quad-spares-1, -2
+     - lumi_quad
+     - before 33ed7ae
+     - GDS with spares; sign-off electrical FAIL, slew 2.89 ns (6 pins), then 2.81 ns (3 pins) at SLEW_MARGIN 20
+     - not recorded
+     - 0
+     - not recorded
+     - -
+     - 0
+     - not recorded
+     - ``spares_1.rst``
+   * - quad-spares-3
+     - lumi_quad
+     - 33ed7ae
+     - GDS and views with 11 clusters; sign-off groups run all PASS
+     - +1.024
+     - 0
+     - +0.062
+     - 7 edges
+     - 0
+     - 56.55% utilization with spares
+     - ``spares_1.rst``
+   * - top-spares-1
+     - lumi_top
+     - before 50d153e
+     - filled GDS with 27 clusters; ``make check-spares-top`` FAIL, coverage 404.0 um
+     - +1.163
+     - 0
+     - +0.036
+     - 9
+     - 0 (router)
+     - 458,800
+     - ``spares_1.rst``
+   * - top-spares-2
+     - lumi_top
+     - 50d153e
+     - filled GDS, short row pieces blocked; coverage 189.9 um; sign-off groups PASS but LVS of the top alone
+     - +1.524
+     - 0
+     - +0.087
+     - 10
+     - 0 (router)
+     - 459,840
+     - ``spares_1.rst``
+   * - metal-trial-1
+     - lumi_top
+     - fe8f84f, base of 50d153e
+     - scratch metal-only change of the routed top; sign-off frozen PASS (base layers, pins, outline)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - unchanged
+     - ``metal_trial_1.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
