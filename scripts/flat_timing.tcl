@@ -148,7 +148,9 @@ proc pad_metal {pin} {
         && [get_property $pin lib_pin_name] eq "pad")}]
 }
 set unannotated {}
-# A partially annotated driver is listed with the loads it misses, which are indented one space further.
+set open_outputs 0
+# A partially annotated driver is listed with the loads it misses, which are indented one space further. The
+# spare cells' outputs are open, so they are listed with no net at all and have nothing to annotate.
 foreach line [lreplace [lreplace $lines $partial_at $partial_at] 0 0] {
     if {![regexp {^ (\S+)$} $line -> name]} {
         continue
@@ -157,9 +159,14 @@ foreach line [lreplace [lreplace $lines $partial_at $partial_at] 0 0] {
     if {$port ne ""} {
         set net [get_nets -quiet [get_full_name $port]]
     } else {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+            incr open_outputs
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
     }
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         fail_to_run "unannotated driver $name has no net"
     }
     set pins [get_pins -quiet -of_objects $net]
@@ -280,6 +287,7 @@ if {$estimated} {
 puts "FLAT $session: $spef_warnings warnings while the parasitics were read"
 set limit $::env(FLAT_UNANNOTATED_LIMIT)
 puts "FLAT $session: [llength $unannotated] unannotated drivers with loads (limit $limit)"
+puts "FLAT $session: $open_outputs drivers with no net left out"
 foreach name [lrange $unannotated 0 9] {
     puts "FLAT $session: unannotated $name"
 }
