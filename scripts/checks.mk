@@ -300,8 +300,9 @@ test-spares-check:
 	$(call spares_case,QUAD,removed,^miss  moved removed since the tapcell stage: spare_[0-9]+_nand1 )
 	$(call spares_case,QUAD,output,^miss  output spare_[0-9]+_nand0/Y drives spare_case_output to )
 	$(call spares_case,QUAD,moved,^miss  moved spare_[0-9]+_xor0 moved from )
+	$(if $(filter final,$(ECO_STAGE)),$(call spares_case,QUAD,far,^FAIL  coverage: worst ))
 	$(call spares_case,TOP,removed,^miss  cluster spare_[0-9]+ lacks nand1)
-	@echo "test-spares-check: the check failed on a removed, a connected and a moved spare"
+	@echo "test-spares-check: the check failed on a removed, a connected and a moved spare and on a cell out of reach"
 
 .PHONY: test-revision-ties-check
 test-revision-ties-check:

@@ -51,6 +51,23 @@ switch $::env(CASE) {
         $inst setPlacementStatus $status
         puts "spares bad case: ${cluster}_xor0 moved by [expr {double($step) / $dbu}] um"
     }
+    far {
+        # The first logic cell outside the spares moves to the core's NW corner, over the upper SRAM and far from
+        # every cluster.
+        set core [$block getCoreArea]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "CORE" && ![string match spare_* [$inst getName]] &&
+                [string match sg13g2_nand2_* [$master getName]]} {
+                break
+            }
+        }
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [$core xMin] [expr {[$core yMax] - [$master getHeight]}]
+        $inst setPlacementStatus $status
+        puts "spares bad case: [$inst getName] moved to the core's NW corner"
+    }
     default {
         error "spares bad case: unknown case $::env(CASE)"
     }
