@@ -14,8 +14,8 @@ Hand-off
 brings both levels up to date with the tree (``make views-quad``, then ``make fill-top`` in a make of its own, so
 that the top reads the partition's own views), and then writes or copies every file from the final routed database of
 each level (``6_final``). It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
-run of the same commit. Nothing under ``build/`` is committed. On the release 1.0.1 build (commit 806e8d0, after
-its ``make signoff`` and release runs) ``make handoff`` took 106 s at 8 threads and listed 56 files.
+run of the same commit. Nothing under ``build/`` is committed. On the release 1.1 build (commit 2d939ce, after
+its ``make signoff`` and release runs) ``make handoff`` took 114 s at 8 threads and listed 60 files.
 
 .. list-table::
    :header-rows: 1

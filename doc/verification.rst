@@ -135,7 +135,9 @@ instance name at 2 ns and at 20 ns of the 40 ns shift cycle in the last 16 cycle
 place in the list gives it. That bit's delay follows the clock edges on which the flops before it shift, so the
 negative-edge flops at the head of a chain and the falling-edge hop flop are expected where they really shift. With
 both reads no two flops expect the same bits, so a flop out of place is named. The order traced through the netlist
-must also equal the list. The check must fail on each of these bad netlists, copied from the routed ones at test
+must also equal the list. Every scan flop must sit on a chain, except the spare flops (``spare_*``), which stay
+out of the chains by name and are counted apart (22 in each partition, 142 in the chip with the partitions' copies
+in ``make signoff`` at 2d939ce). The check must fail on each of these bad netlists, copied from the routed ones at test
 time (``make test-scan-sim-check`` for the partition, in CI, and ``make test-scan-sim-check-top`` for the top):
 
 .. list-table::

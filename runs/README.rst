@@ -349,6 +349,39 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router)
      - unchanged
      - ``metal_trial_1.rst``
+   * - quad-final-7
+     - lumi_quad
+     - 2d939ce
+     - GDS with its fill, spares and views, whole sign-off PASS in ``make signoff``
+     - +1.024
+     - 0
+     - +0.062
+     - -
+     - 0
+     - 325,761
+     - ``release_3.rst``
+   * - top-final-6
+     - lumi_top
+     - 2d939ce
+     - filled GDS with spares and revision ties, whole sign-off PASS in ``make signoff``
+     - +1.523 (func), +2.355 (shift)
+     - 0
+     - +0.087
+     - 10
+     - 0 (router); kit deck with density clean
+     - 459,842
+     - ``release_3.rst``
+   * - release-3
+     - both
+     - 2d939ce
+     - ``signoff run --release``: partition PASS, top PASS
+     - as top-final-6
+     - 0
+     - as top-final-6
+     - -
+     - 0
+     - as top-final-6
+     - ``release_3.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
