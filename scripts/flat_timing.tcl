@@ -160,11 +160,11 @@ foreach line [lreplace [lreplace $lines $partial_at $partial_at] 0 0] {
         set net [get_nets -quiet [get_full_name $port]]
     } else {
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$pin ne "" && $net eq "NULL"} {
             incr open_outputs
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
     }
     if {$net eq "" || $net eq "NULL"} {
         fail_to_run "unannotated driver $name has no net"
