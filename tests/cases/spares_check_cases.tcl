@@ -55,12 +55,17 @@ switch $::env(CASE) {
         # The first logic cell outside the spares moves to the core's NW corner, over the upper SRAM and far from
         # every cluster.
         set core [$block getCoreArea]
+        set found 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] eq "CORE" && ![string match spare_* [$inst getName]] &&
                 [string match sg13g2_nand2_* [$master getName]]} {
+                set found 1
                 break
             }
+        }
+        if {!$found} {
+            error "spares bad case: no NAND gate outside the spares in $::env(CASE_INPUT)"
         }
         set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
