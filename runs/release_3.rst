@@ -123,3 +123,12 @@ database and DEF of each level under ``<level>/base``. Their SHA-256::
 
 The first run's build at d6e35f2 gave the same four files, so two clean rebuilds of this design produced the same
 base, and a later rebuild can be compared with these sums.
+
+After the release
+-----------------
+
+Commits 9d99347 and 37d6c92 come after the release commit and change two check scripts, not the layout: flat
+timing asks for a driver's net once, and the out-of-reach spare case stops when it finds no gate to move. Each
+changed check was run on its own on the release build (flat timing: setup +1.003 ns, hold +0.065 ns, 1,065 drivers
+with no net; ``make test-flat-timing-check`` and ``make test-spares-check`` fail on every bad input as before).
+``make signoff`` was not run again at those commits.
