@@ -37,3 +37,12 @@ ECO1_SYNTH_NETLIST := $(ECO1_BUILD)/synth/lumi_top.v
 
 # SIGN-OFF
 ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/lumi_top_eco1
+
+# PATCHED COPY
+ECO1_SOURCES := $(sort $(wildcard $(LUMI_ROOT)/rtl/*/*.v $(LUMI_ROOT)/tb/* $(LUMI_ROOT)/tests/*.sv))
+
+.PHONY: eco1-source
+eco1-source:
+	@$(STAGE) $(ECO1_STAMPS)/source $(ECO1_SRC)/rtl -- $(ECO1_PATCH) $(ECO1_SOURCES) -- \
+	    bash -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r $(LUMI_ROOT)/rtl $(LUMI_ROOT)/tb $(LUMI_ROOT)/tests $(ECO1_SRC)/ && \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $(ECO1_PATCH)'
