@@ -46,3 +46,58 @@ eco1-source:
 	@$(STAGE) $(ECO1_STAMPS)/source $(ECO1_SRC)/rtl -- $(ECO1_PATCH) $(ECO1_SOURCES) -- \
 	    bash -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r $(LUMI_ROOT)/rtl $(LUMI_ROOT)/tb $(LUMI_ROOT)/tests $(ECO1_SRC)/ && \
 	    patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $(ECO1_PATCH)'
+
+# SYNTHESIS OF THE PATCHED COPY
+# Sign-off's equivalence check compares the changed top with this netlist.
+ECO1_RTL = $(patsubst $(LUMI_ROOT)/%,$(ECO1_SRC)/%,$(TOP_RTL))
+
+.PHONY: eco1-synth
+eco1-synth: eco1-source synth-top
+	mkdir -p $(ECO1_BUILD)/synth
+	@$(STAGE) $(ECO1_STAMPS)/synth $(ECO1_SYNTH_NETLIST) -- $(ECO1_STAMPS)/source $(TOP_SDC) $(SYNTH_SCRIPT_FILE) \
+	    $(LUMI_CELLS)/dont_use_synthesis.txt $(TOP_SYNTH_LIBERTY) $(TOP_QUAD_VIEWS)/lumi_quad.lef -- \
+	    bash -c '$(TOP_SYNTH_ENV) SYNTH_SOURCES="$(ECO1_RTL)" SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	    SYNTH_COUNTS=$(ECO1_BUILD)/synth/lumi_top.counts $(SYNTH_RUN) > $(ECO1_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $(ECO1_BUILD)/synth/synth.log; exit 1; }'
+
+# BASE
+# The release 1.1 top rebuilt from the frozen scripts must equal the released one, digest for digest.
+ECO1_RELEASE_RECORD := $(LUMI_ROOT)/runs/release_3.rst
+CHECK_RELEASE_BASE = python3 $(LUMI_ROOT)/scripts/check_release_base.py --record $(ECO1_RELEASE_RECORD)
+
+.PHONY: eco1-base
+eco1-base: fill-top
+	mkdir -p $(ECO1_BASE) $(ECO1_REPORTS)
+	$(CHECK_RELEASE_BASE) lumi_top/base/lumi_top.def=$(TOP_RESULTS)/6_final.def \
+	    lumi_top/base/lumi_top.odb=$(TOP_RESULTS)/6_final.odb | tee $(ECO1_REPORTS)/base.rpt
+	cp $(TOP_RESULTS)/6_final.odb $(ECO1_BASE_DB)
+	cp $(TOP_RESULTS)/6_final.def $(ECO1_BASE_DEF)
+
+# The base check must fail on a database that differs by one byte from the released one.
+.PHONY: test-eco1-base-check
+test-eco1-base-check:
+	mkdir -p $(BUILD)/tests/eco1
+	cp $(TOP_RESULTS)/6_final.def $(BUILD)/tests/eco1/changed.def
+	printf '\n' >> $(BUILD)/tests/eco1/changed.def
+	status=0; $(CHECK_RELEASE_BASE) lumi_top/base/lumi_top.def=$(BUILD)/tests/eco1/changed.def \
+	    > $(BUILD)/tests/eco1/base_bad.log || status=$$?; test $$status -eq 1
+	grep -q '^DIFFERENT lumi_top/base/lumi_top.def' $(BUILD)/tests/eco1/base_bad.log
+	@echo "test-eco1-base-check: the base check failed on a changed DEF"
+
+# CHANGE
+# The spare cluster is named, since the router must not move other nets' wires on Via3 and above. The nearer
+# clusters spare_03, spare_04 and spare_06 had it do so; spare_07 routes in the five masks alone.
+ECO1_CLUSTER := spare_07
+ECO1_THREADS := 4
+ECO1_CHANGE := $(ECO1_BUILD)/change
+ECO1_SCRIPTS := $(addprefix $(LUMI_ROOT)/flow/lumi_top/,eco1.tcl)
+
+.PHONY: eco1-change
+eco1-change: eco1-base
+	mkdir -p $(ECO1_CHANGE) $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
+	@$(STAGE) $(ECO1_STAMPS)/change $(ECO1_CHANGE)/changed.odb $(ECO1_USED_SPARES) -- $(ECO1_BASE_DB) $(ECO1_SCRIPTS) -- \
+	    bash -c 'ECO_CLUSTER=$(ECO1_CLUSTER) ECO_BASE_DB=$(ECO1_BASE_DB) ECO_REPORT=$(ECO1_CHANGES) \
+	    ECO_DRC=$(ECO1_REPORTS)/change_drc.rpt ECO_USED_SPARES=$(ECO1_USED_SPARES) ECO_DB=$(ECO1_CHANGE)/changed.odb \
+	    ECO_DEF=$(ECO1_CHANGE)/changed.def $(PNR_RUN) -threads $(ECO1_THREADS) $(LUMI_ROOT)/flow/lumi_top/eco1.tcl \
+	    > $(ECO1_LOGS)/change.log 2>&1 || { tail -20 $(ECO1_LOGS)/change.log; exit 1; }'
+	cat $(ECO1_CHANGES)
