@@ -3,7 +3,7 @@ Glauconite-LUMI design review
 
 The architecture was reviewed against the requirements before design work started. Every fault was shown with a
 concrete failing case, and the architecture was changed to remove it. R1 to R11 come from the first review, R12 to
-R16 from a second review of the changed architecture, and E1 to E4 from a review of the ECO resources of release 1.1. Section names refer to the Glauconite-LUMI specification and
+R16 from a second review of the changed architecture, E1 to E4 from a review of the ECO resources of release 1.1, and M1 to M3 from a review of the first metal-only change (release 1.1.1). Section names refer to the Glauconite-LUMI specification and
 the Glauconite-LUMI interface.
 
 .. list-table::
@@ -180,3 +180,32 @@ the Glauconite-LUMI interface.
      - No deeper programmable link is drawn. A change that uses a spare opens Via1 and Metal2 anyway, since spare pins
        are on Metal1. The specification says which layers a revision change opens.
      - The metal-only trial lists the layers it changed.
+   * - M1
+     - The trial's method destroys every touched net's wiring and routes it again. The base top was routed with no
+       adjustment on Metal4 and Metal5, so the router lifts such nets to Via3 and above: the trial's seven nets
+       changed 7 Via3, 19 Metal4, 4 Via4 and 8 Metal5 shapes. A layer list written after the route would then pass
+       a change of seven to nine masks.
+     - serious
+     - Every touched net keeps its base wiring and gains only the new branch, in Metal1 to Metal3. The nets are
+       listed with their layers before the route. The link fault, wired on Metal4, is tapped through a copy of its
+       register. ``layers`` of the frozen table is fixed from the target (Via3 to TopMetal2).
+     - Sign-off's ``frozen`` on the changed top, with ``layers`` from Via3 up. ``make eco1-route`` counts the shapes
+       added and removed on every layer, Via3 and above at zero (runs, metal-only change 1).
+   * - M2
+     - The top's fill lies in two places, the flow's database fill on all seven metals and the GDS fill of Activ,
+       GatPoly, Metal1, Metal2 and Metal5. Redrawing the GDS fill would redraw two base layers and Metal5, and
+       ``frozen`` reads only the database.
+     - serious
+     - The database fill of Metal1 to Metal3 is drawn again with the rules of those layers alone, and the GDS fill
+       draws Metal1 and Metal2 again and keeps the base's Activ, GatPoly and Metal5 fill.
+     - ``make check-eco1-masks`` compares the base's and the changed top's filled GDS on every layer outside the
+       five masks and fails on any difference. ``make test-eco1-masks-check`` shows it failing on a GDS with one
+       Metal5 fill square moved.
+   * - M3
+     - The scan checks leave every ``spare_*`` flop out by name, so the used spare flop would count with the unused
+       spares and escape the rule that every scan flop sits on a chain, unreported.
+     - minor
+     - The scan checks take the change script's list of used spares and report those flops apart, as functional
+       flops outside the chains.
+     - ``make scan-sim-eco1`` and ``check-eco1-spares`` on the changed top name the ``FIFO_ERROR`` flop and the
+       link fault copy as functional flops outside the chains.

@@ -310,12 +310,13 @@ Top registers
      - W1C
      - 0
      - bit 0 ``PERIOD_READY``, bit 1 ``OVERRUN``, bit 2 ``LINK_ERROR``, bit 3 ``STALE_RELEASE``, bit 4 ``BUS_ERROR``,
-       bit 5 ``BLOCKED_READ``
+       bit 5 ``BLOCKED_READ``, bit 6 ``FIFO_ERROR`` (from metal revision 1)
    * - ``0x10``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits as ``FLAGS``. ``irq`` is high while any flag and its enable are both set.
+     - bits 5:0, as in ``FLAGS``. ``irq`` is high while any of flags 5:0 and its enable are both set. Bit 6 reads 0,
+       and a write of it changes nothing.
    * - ``0x14``
      - ``BUNCH_OFFSET``
      - RW
@@ -364,8 +365,8 @@ Top registers
    * - ``0x38``
      - ``REVISION``
      - RO
-     - ``0x00000100``
-     - bits 15:8 base revision (1 in this release), bits 7:0 metal revision (0 in this release)
+     - ``0x00000101``
+     - bits 15:8 base revision (1), bits 7:0 metal revision (1 in this release, 0 in release 1.1)
 
 A write with a strobe other than ``4'b1111`` is answered with ``SLVERR`` and has no effect, and so is a read of
 ``RELEASE``. Writes to ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` take effect only while ``DP_RESET`` is set. At other times they are
@@ -373,6 +374,13 @@ answered with ``SLVERR`` and change nothing. A value out of range is answered wi
 write to ``FLAGS`` clears the bits written as 1. A flag that is set by hardware in the same cycle as a clearing write
 stays set. A partition read that is refused sets the partition's ``QUAD_STATUS.BLOCKED_READ``, and its error
 response sets ``BUS_ERROR`` at the top. ``FLAGS.BLOCKED_READ`` is set only by the per-bunch window.
+
+``FIFO_ERROR`` is set in every cycle in which the receive path's registered link fault is high, which is a FIFO
+overflow or underflow. The same fault sets ``LINK_ERROR`` in the same cycle, and ``LINK_ERROR`` carries the
+interrupt, so ``FIFO_ERROR`` has no enable of its own. ``LINK_RESET``, marker errors and framing errors set
+``LINK_ERROR`` but not ``FIFO_ERROR``. The host can then tell a board or clock fault from a configuration fault: an
+overflow or underflow means that ``adc_clk`` and ``clk_core`` have left their ratio of 2.5 or that the forwarded
+clock has stopped, while a marker error points to a wrong ``BUNCH_OFFSET`` or alignment. Release 1.1 reads bit 6 as 0.
 
 The metal revision in ``REVISION`` is drawn in metal (specification, section ECO resources), so that a metal-only
 revision of the chip raises it while the base revision stays. Offset ``0x3C`` holds no register and is answered like any other unmapped offset.

@@ -715,11 +715,51 @@ A change on this base is made as follows:
 - The RTL and scripts of the base stay as they are, so that make rebuilds its routed database. The change is a
   script on that database, and any RTL change, the new metal revision included, is a patch in ``eco/`` that make
   applies to a copy.
-- The script reconnects spare pins and revision bits and cuts the nets it frees, then routes the touched nets
-  incrementally. Cells are neither added, removed nor moved, fill cells included.
-- The change redraws the metal fill of the level on the layers it changed. The base layers stay.
+- The script reconnects spare pins and revision bits, and the router adds only the new branches to the touched nets
+  and trims the stubs of the pins they lose. Every other wire stays. Cells are neither added, removed nor moved, fill
+  cells included.
+- The change redraws the metal fill of the level on the metal layers it opens. The other layers stay.
 - Its sign-off configuration has the same limits, a ``[frozen]`` table against the base with
   ``keep = ["base_layers", "pins", "outline"]``, and its own targets.
+
+Metal-only change 1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1.1 adds ``FLAGS.FIFO_ERROR`` (interface, section Top registers) and raises the metal revision to 1. We
+need the flag because ``LINK_ERROR`` has six causes that call for different actions. A FIFO overflow or underflow
+means that the ADC clock and the core clock have left their ratio of 2.5 or that the forwarded clock stopped, which
+is a board or clock fault. A marker error means a wrong ``BUNCH_OFFSET`` or alignment, which is a configuration fault.
+Release 1.1 can't tell them apart.
+
+The change is ``flow/lumi_top/eco1.tcl`` on the routed top of release 1.1, which make rebuilds and proves equal to
+the release's hand-off digests first. The RTL, model and bench change is ``eco/1_fifo_error.patch``.
+
+- Logic. The flag's next state is ``link_fault | (flag & ~(commit & wdata[6]))``, where ``commit`` is the existing
+  net that clears the other flags (a committed write to ``FLAGS``). A ``nand2`` gives the inner term, an ``a21oi``
+  and an ``inv_2`` the next state. The read term is a ``mux2`` in front of read-data bit 6: it passes the flag while
+  the existing ``FLAGS`` select is high, which also holds the mapped-address term, and the old value otherwise.
+  Bit 6 of every other register's read value is low while ``FLAGS`` is addressed, so the mux adds the flag without an
+  OR gate, and an unmapped alias still reads zero with ``DECERR``.
+- The link fault register's output is wired on Metal4 between its driver and its load, so a branch from it would open
+  Via3 and Metal4. The second spare flop of the cluster therefore copies that register: it takes the same next state
+  (``link_fault``'s D net) and the same reset leaf, and its output feeds the ``a21oi``. The copy and the register
+  hold the same value in every cycle.
+- Cells. All six come from ``spare_07``: ``ff0`` (``FIFO_ERROR``), ``ff1`` (the link fault copy), ``nand0``,
+  ``aoi0``, ``inv0`` and ``mux0``. The nearer clusters ``spare_03``, ``spare_04`` and ``spare_06`` would have had the
+  router move other nets' wires on Via3 and above to make way, so the make file names ``spare_07``. The other 16
+  cells of ``spare_07`` and the other 26 clusters stay spare, tied as before.
+- Both flops keep their leaf of the ``clk_core`` tree and their scan data and scan enable tied low. They are
+  unscanned functional flops: stitching them in would change the tester's chain order. The scan checks name them
+  apart from the unused spares. ``FIFO_ERROR`` takes its reset from a flags reset leaf with room under the fanout
+  limit of 8, and the copy from the link fault register's own leaf.
+- Metal revision bit 0 moves from its ``tielo`` to its ``tiehi`` cell. Only the stub at the tie pair changes.
+- Masks. The change opens Metal1, Via1, Metal2, Via2 and Metal3, and no other. Touched nets whose wiring lies in these
+  layers are routed with that range, and the router adds only the new branches. The revision bit's net, which reaches
+  Metal5, keeps its own range, and only its stub changes. Before routing the script lists every touched net with the
+  layers of its base wiring.
+- Fill. The database fill of Metal1 to Metal3 is taken out and drawn again with the rules of these three layers,
+  which moves it only around the new wires. The GDS fill draws Metal1 and Metal2 again and keeps the base's Activ,
+  GatPoly and Metal5 fill.
 
 Cell counts
 -----------
