@@ -125,3 +125,9 @@ eco1-route: eco1-change
 	    bash -c '$(ECO1_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO1_LOGS)/final.log 2>&1 \
 	    || { tail -20 $(ECO1_LOGS)/final.log; exit 1; }'
 	python3 $(LUMI_ROOT)/scripts/metal_layers.py $(ECO1_BASE_DEF) $(ECO1_DEF) | tee $(ECO1_REPORTS)/layers.rpt
+
+# CLOCK NETS OF THE CHANGED TOP
+.PHONY: check-clock-nets-eco1
+check-clock-nets-eco1:
+	$(CHECK_CLOCK_NETS) $(CLOCK_NET_TOP_LIBS) -passive 'bondpad_*' -clock clk_core -clock adc_clk -clock spi_sck \
+	    -report $(ECO1_REPORTS)/clock_nets.rpt $(ECO1_DEF)
