@@ -97,7 +97,7 @@ eco1-change: eco1-base
 	mkdir -p $(ECO1_CHANGE) $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	@$(STAGE) $(ECO1_STAMPS)/change $(ECO1_CHANGE)/changed.odb $(ECO1_USED_SPARES) -- $(ECO1_BASE_DB) $(ECO1_SCRIPTS) -- \
 	    bash -c 'ECO_CLUSTER=$(ECO1_CLUSTER) ECO_BASE_DB=$(ECO1_BASE_DB) ECO_REPORT=$(ECO1_CHANGES) \
-	    ECO_DRC=$(ECO1_REPORTS)/change_drc.rpt ECO_USED_SPARES=$(ECO1_USED_SPARES) ECO_DB=$(ECO1_CHANGE)/changed.odb \
+	    ECO_DRC=$(ECO1_REPORTS)/change_drc.rpt ECO_NEW_SHAPES=$(ECO1_REPORTS)/new_shapes.txt ECO_USED_SPARES=$(ECO1_USED_SPARES) ECO_DB=$(ECO1_CHANGE)/changed.odb \
 	    ECO_DEF=$(ECO1_CHANGE)/changed.def $(PNR_RUN) -threads $(ECO1_THREADS) $(LUMI_ROOT)/flow/lumi_top/eco1.tcl \
 	    > $(ECO1_LOGS)/change.log 2>&1 || { tail -20 $(ECO1_LOGS)/change.log; exit 1; }'
 	cat $(ECO1_CHANGES)
@@ -131,3 +131,10 @@ eco1-route: eco1-change
 check-clock-nets-eco1:
 	$(CHECK_CLOCK_NETS) $(CLOCK_NET_TOP_LIBS) -passive 'bondpad_*' -clock clk_core -clock adc_clk -clock spi_sck \
 	    -report $(ECO1_REPORTS)/clock_nets.rpt $(ECO1_DEF)
+
+# PICTURE
+# A close view of the changed area from the changed top's GDS, the wires that the change adds in red.
+.PHONY: picture-eco1
+picture-eco1:
+	$(PYTHON_EXE) $(LUMI_ROOT)/scripts/eco_picture.py --gds $(ECO1_GDS) --shapes $(ECO1_REPORTS)/new_shapes.txt \
+	    --png $(LUMI_ROOT)/doc/images/lumi_top_eco1.png

@@ -263,6 +263,34 @@ foreach net $reset_leaves {
     }
 }
 
+# WIRING SHAPES
+# Every wire and via box of the signal nets, by net, to count what the change adds and removes on each layer.
+proc wiring_shapes {} {
+    set shapes [dict create]
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set list {}
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set layer [[[$shape getTechVia] getBottomLayer] getUpperLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            lappend list [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        dict set shapes [$net getName] [lsort $list]
+    }
+    return $shapes
+}
+
+set shapes_before [wiring_shapes]
+
 # CONNECTIONS
 # Spares, their tie nets and the revision ties are dont_touch, which also refuses a change of connection. The flag
 # is lifted for the change and set again before the database is written.
@@ -409,6 +437,45 @@ foreach net [lsort -unique [concat $new_nets $gaining $changed]] {
     }
 }
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+
+# SHAPES ADDED AND REMOVED
+set shapes_after [wiring_shapes]
+set added [dict create]
+set removed [dict create]
+set rewired {}
+set handle [open $::env(ECO_NEW_SHAPES) w]
+foreach name [lsort -unique [concat [dict keys $shapes_before] [dict keys $shapes_after]]] {
+    set old [expr {[dict exists $shapes_before $name] ? [dict get $shapes_before $name] : {}}]
+    set new [expr {[dict exists $shapes_after $name] ? [dict get $shapes_after $name] : {}}]
+    if {$old eq $new} {
+        continue
+    }
+    lappend rewired $name
+    foreach item $new {
+        if {[lsearch -sorted -exact $old $item] < 0} {
+            dict incr added [lindex $item 0]
+            puts $handle [list $name {*}$item]
+        }
+    }
+    foreach item $old {
+        if {[lsearch -sorted -exact $new $item] < 0} {
+            dict incr removed [lindex $item 0]
+        }
+    }
+}
+close $handle
+note "nets with changed wiring: [llength $rewired]"
+note "shapes by layer (added, removed):"
+foreach layer [[$block getTech] getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] ni {ROUTING CUT} || ([$layer getType] eq "CUT" && [$layer getRoutingLevel] == 0 &&
+        ([$layer getLowerLayer] eq "NULL" || [[$layer getLowerLayer] getType] ne "ROUTING"))} {
+        continue
+    }
+    set plus [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+    set minus [expr {[dict exists $removed $name] ? [dict get $removed $name] : 0}]
+    note [format "  %-10s %5d %5d" $name $plus $minus]
+}
 
 foreach object $released {
     $object setDoNotTouch 1
