@@ -222,6 +222,7 @@ include $(LUMI_ROOT)/scripts/signoff.mk
 include $(LUMI_ROOT)/scripts/handoff.mk
 include $(LUMI_ROOT)/scripts/metal_trial.mk
 include $(LUMI_ROOT)/scripts/eco1.mk
+include $(LUMI_ROOT)/scripts/eco1_checks.mk
 
 # PICTURES
 # The layout pictures under doc/images are made by these targets from the final DEF of each level.

@@ -248,6 +248,34 @@ judge [expr {[llength $clusters] >= $::env(SPARES_MIN_CLUSTERS) && ![llength $in
 misses cluster $incomplete
 misses "unknown spare" $strangers
 
+# USED SPARES
+# The spares that a metal-only change connected, one instance name a line. They are judged as connected instead
+# of as tied and open.
+set used [dict create]
+set used_misses {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file readable $::env(SPARES_USED)]} {
+        cant_run "can't read the used spares list $::env(SPARES_USED)"
+    }
+    set handle [open $::env(SPARES_USED) r]
+    set number 0
+    foreach line [split [read $handle] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[llength $line] != 1} {
+            cant_run "$::env(SPARES_USED):$number: unread line '$line'"
+        }
+        if {[dict exists $spares $line]} {
+            dict set used $line 1
+        } else {
+            lappend used_misses "$line is listed, but is no spare of the design"
+        }
+    }
+    close $handle
+    lappend report "used spares $::env(SPARES_USED), [dict size $used] listed"
+}
+
 # COVERAGE
 # Every placed standard cell counts, the spares included. Fill and decap cells (CORE SPACER) do not, nor do
 # blocks and pads.
@@ -371,6 +399,7 @@ set tie_misses {}
 set tied_inputs 0
 set largest_fanout 0
 set tie_nets 0
+set all_ties [dict create]
 foreach cluster $clusters {
     set cluster_ties [dict create]
     for {set index 0} {$index < 5} {incr index} {
@@ -385,6 +414,8 @@ foreach cluster $clusters {
         set net [$output getNet]
         incr tie_nets
         dict set cluster_ties [$net getName] $name
+        dict set all_ties [$net getName] $cluster
+        if {[dict exists $used $name]} continue
         if {[plain_name [$net getName]] ne "${cluster}_low$index"} {
             lappend tie_misses "$name drives [plain_name [$net getName]], not ${cluster}_low$index"
         }
@@ -411,7 +442,9 @@ foreach cluster $clusters {
     }
     foreach {role master} $cluster_cells {
         set name ${cluster}_$role
-        if {![dict exists $spares $name] || $master in [list $tie_master $diode_master]} continue
+        if {![dict exists $spares $name] || $master in [list $tie_master $diode_master] || [dict exists $used $name]} {
+            continue
+        }
         set inst [lindex [dict get $spares $name] 2]
         foreach iterm [signal_iterms $inst] {
             set pin [[$iterm getMTerm] getName]
@@ -438,7 +471,7 @@ set outputs 0
 dict for {name values} $spares {
     set inst [lindex $values 2]
     set master [[$inst getMaster] getName]
-    if {$master eq $tie_master} continue
+    if {$master eq $tie_master || [dict exists $used $name]} continue
     foreach iterm [signal_iterms $inst] {
         set pin [[$iterm getMTerm] getName]
         if {$master eq $diode_master} {
@@ -457,6 +490,101 @@ dict for {name values} $spares {
 }
 judge [expr {$outputs > 0 && ![llength $driving]}] "open outputs: $outputs spare outputs drive nothing, diode pins open"
 misses output $driving
+
+# CONNECTIONS OF THE USED SPARES
+# A used gate has every input off the tie nets and every output loaded. A used flop stays outside the scan chains,
+# so its SCE must stay tied low, while SCD is free. A used tie drives more than its cluster's spares, and a used
+# diode sits on a net.
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    foreach name [lsort -dictionary [dict keys $used]] {
+        lassign [dict get $spares $name] cluster role inst
+        set master [[$inst getMaster] getName]
+        if {$master eq $diode_master} {
+            if {[[$inst findITerm A] getNet] eq "NULL"} {
+                lappend used_misses "$name/A is still open"
+            }
+            continue
+        }
+        foreach iterm [signal_iterms $inst] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [plain_name [$net getName]]}]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                set loads [net_others $iterm]
+                if {$master eq $tie_master} {
+                    set loads [lsearch -all -inline -not -glob $loads ${cluster}_*]
+                }
+                if {![llength $loads]} {
+                    lappend used_misses "$name/$pin drives nothing[expr {$master eq $tie_master ? " but its cluster's spares" : ""}]"
+                }
+                continue
+            }
+            if {$master eq $flop_master && $pin eq "CLK"} continue
+            if {$net eq "NULL"} {
+                lappend used_misses "$name/$pin is open"
+            } elseif {$master eq $flop_master && $pin eq "SCE"} {
+                if {![dict exists $all_ties [$net getName]]} {
+                    lappend used_misses "$name/SCE is on $net_name, not on a tie net"
+                }
+            } elseif {$master eq $flop_master && $pin eq "SCD"} {
+                continue
+            } elseif {[dict exists $all_ties [$net getName]]} {
+                lappend used_misses "$name/$pin is still on the tie net $net_name"
+            }
+        }
+    }
+    judge [expr {[dict size $used] > 0 && ![llength $used_misses]}] \
+        "used spares: [dict size $used] listed ([join [lsort -dictionary [dict keys $used]] {, }]), inputs off the tie\
+         nets (a flop's SCE tied low), outputs loaded"
+    misses used $used_misses
+
+    # Coverage of each used cell type by the spares of that type that are left
+    foreach master [lsort -unique [lmap name [dict keys $used] {[[lindex [dict get $spares $name] 2] getMaster] getName}]] {
+        set all_points {}
+        set left_points {}
+        dict for {name values} $spares {
+            set inst [lindex $values 2]
+            if {[[$inst getMaster] getName] ne $master} continue
+            set box [$inst getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            lappend all_points $point
+            if {![dict exists $used $name]} {
+                lappend left_points $point
+            }
+        }
+        set worst_all 0.0
+        set worst_left 0.0
+        set worst_cell ""
+        foreach inst [$block getInsts] {
+            if {![is_standard_cell [$inst getMaster]] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            foreach points [list $all_points $left_points] kind {all left} {
+                set nearest -1.0
+                foreach point $points {
+                    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+                    if {$nearest < 0 || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+                if {$kind eq "all"} {
+                    set worst_all [expr {max($worst_all, $nearest)}]
+                } elseif {$nearest < 0 || $nearest > $worst_left} {
+                    set worst_left $nearest
+                    set worst_cell [plain_name [$inst getName]]
+                }
+            }
+        }
+        if {![llength $left_points]} {
+            lappend report "note  remaining $master: none of [llength $all_points] left"
+        } else {
+            lappend report [format "note  remaining %s: %d of %d left, worst %.1f um (at %s), %.1f um with all, limit %s um\
+                for a cluster" $master [llength $left_points] [llength $all_points] [microns $worst_left] $worst_cell \
+                [microns $worst_all] $limit]
+        }
+    }
+}
 
 # SPARE FLOPS
 # Back from each clock pin through buffers, inverters and the input pad to the clock port. Scan is judged by the
@@ -617,7 +745,7 @@ if {[info exists ::env(SPARES_NETLIST)] && $::env(SPARES_NETLIST) ne ""} {
                 lappend netlist_misses "$name/$pin is on '$netlist_net' in the netlist, '$def_net' in the DEF"
             }
             if {$netlist_net ne "" && [[$iterm getMTerm] getIoType] ne "INPUT" && $master ne $tie_master
-                && [llength [netlist_net_users $netlist_net]] > 1} {
+                && ![dict exists $used $name] && [llength [netlist_net_users $netlist_net]] > 1} {
                 lappend netlist_misses "$name/$pin drives $netlist_net in the netlist"
             }
         }
@@ -628,7 +756,7 @@ if {[info exists ::env(SPARES_NETLIST)] && $::env(SPARES_NETLIST) ne ""} {
         }
     }
     judge [expr {$compared > 0 && ![llength $netlist_misses]}] \
-        "netlist: $compared spares with the DEF's masters and nets, outputs open"
+        "netlist: $compared spares with the DEF's masters and nets, outputs open[expr {[dict size $used] ? " but the used spares'" : ""}]"
     if {$physical} {
         lappend report "note  $physical spare diodes with open pins are not in the netlist, which holds no unconnected cell"
     }

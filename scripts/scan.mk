@@ -41,10 +41,11 @@ SCAN_TOP_CHAINS = adc_ch00[0]:adc_ch02[0] adc_ch00[1]:adc_ch02[1] adc_ch00[2]:ad
     adc_ch00[3]:adc_ch02[3] adc_ch01[0]:adc_ch03[0] adc_ch01[1]:adc_ch03[1] adc_ch01[2]:adc_ch03[2] \
     adc_ch01[3]:adc_ch03[3]
 SCAN_TOP_CLOCKS = clk_core adc_clk spi_sck
+SCAN_TOP_OPTIONS ?=
 
 SCAN_TOP = $(call SCAN_SHIFT,$(1),lumi_top,$(2) $(SCAN_TOP_QUAD_NETLIST),$(SCAN_TOP_LIBS),$(SCAN_TOP_CHAINS), \
     $(SCAN_TOP_CLOCKS),$(SCAN_HOLDS) spi_cs_n=1,-chain_report lumi_quad=$(SCAN_QUAD_REPORT) \
-    -order lumi_top=$(SCAN_TOP_ORDER) -order lumi_quad=$(SCAN_QUAD_ORDER))
+    -order lumi_top=$(SCAN_TOP_ORDER) -order lumi_quad=$(SCAN_QUAD_ORDER) $(SCAN_TOP_OPTIONS))
 
 .PHONY: scan-sim-top
 scan-sim-top:

@@ -3,7 +3,8 @@
 proc usage {} {
     puts stderr "usage: scan_shift.tcl -top MODULE -netlist FILE.v ... -lib LIBERTY ... -model FILE.v ...\
 -chain IN:OUT ... -clock PORT ... -order MODULE=LIST ... -bench TESTBENCH.sv \[-hold PORT=VALUE ...\]\
-\[-chain_report MODULE=LOG ...\] \[-margin CYCLES\] -timeout SECONDS -out DIR -- SIMULATOR COMMAND"
+\[-chain_report MODULE=LOG ...\] \[-used_spares LIST\] \[-margin CYCLES\] -timeout SECONDS -out DIR --\
+SIMULATOR COMMAND"
     exit 2
 }
 
@@ -23,6 +24,7 @@ set holds {}
 set chain_reports {}
 set orders {}
 set bench ""
+set used_list ""
 set margin 256
 set seconds ""
 set out ""
@@ -39,6 +41,7 @@ while {[llength $argv]} {
         -chain_report {set argv [lassign $argv value]; lappend chain_reports $value}
         -order {set argv [lassign $argv value]; lappend orders $value}
         -bench {set argv [lassign $argv bench]}
+        -used_spares {set argv [lassign $argv used_list]}
         -margin {set argv [lassign $argv margin]}
         -timeout {set argv [lassign $argv seconds]}
         -out {set argv [lassign $argv out]}
@@ -814,17 +817,19 @@ proc trace_chain {module start_port target} {
 }
 
 # Scan flops of a module, with those of its module instances. Spare flops (spare_*) are counted apart, since they
-# stay off the chains by name.
-proc scan_flop_count {module} {
-    global modules cells
+# stay off the chains by name, and spare flops that a metal-only change used are not counted at all.
+set used_spares [dict create]
+proc scan_flop_count {module {prefix ""}} {
+    global modules cells used_spares
     set count 0
     set spares 0
     dict for {instance master} [dict get $modules $module instances] {
         if {[dict exists $modules $master]} {
-            lassign [scan_flop_count $master] inner inner_spares
+            lassign [scan_flop_count $master "$prefix$instance/"] inner inner_spares
             incr count $inner
             incr spares $inner_spares
         } elseif {[dict exists $cells $master] && [dict get $cells $master scan_in] ne ""} {
+            if {[dict exists $used_spares $prefix$instance]} continue
             if {[string match spare_* $instance]} {
                 incr spares
             } else {
@@ -898,6 +903,21 @@ foreach chain $chains {
     incr index
 }
 
+# USED SPARES
+# The list names the spares that a metal-only change connected, one a line, as instances of the top module.
+if {$used_list ne ""} {
+    set number 0
+    foreach line [split [read_text $used_list] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[llength $line] != 1} {
+            fail_to_run "$used_list:$number: unread line '$line'"
+        }
+        dict set used_spares $line 1
+    }
+}
+
 # Every scan flop must sit on one of the chains.
 lassign [scan_flop_count $top] all_flops spare_flops
 set reached 0
@@ -908,6 +928,82 @@ lappend report_lines "scan flops $all_flops, on the chains $reached"
 lappend report_lines "$spare_flops spare flops left out by name"
 if {$reached != $all_flops} {
     lappend faults "the chains reach $reached of $all_flops scan flops"
+}
+
+# A used spare flop is a functional flop outside the chains and is named in the report. With a list given, every
+# other spare flop of the top must be idle: each input but its clock tied, and no output loaded.
+proc tied {module net} {
+    global modules cells connectivity
+    if {[string match "1'b\[01\]" $net]} {
+        return 1
+    }
+    if {![dict exists $connectivity $module drivers $net]} {
+        return 0
+    }
+    set drivers [dict get $connectivity $module drivers $net]
+    if {[llength $drivers] != 1} {
+        return 0
+    }
+    lassign [lindex $drivers 0] instance pin_bit
+    if {$instance eq "port"} {
+        return 0
+    }
+    set master [dict get $modules $module instances $instance]
+    return [expr {[dict exists $cells $master functions $pin_bit]
+        && [dict get $cells $master functions $pin_bit] in {0 1}}]
+}
+
+if {$used_list ne ""} {
+    set chained [dict create]
+    foreach flops $traced_flops {
+        foreach flop $flops {
+            dict set chained [lindex $flop 0] 1
+        }
+    }
+    set used_flops 0
+    set used_other {}
+    foreach name [lsort -dictionary [dict keys $used_spares]] {
+        if {![dict exists $modules $top instances $name]} {
+            lappend faults "the used spare $name is not an instance of $top"
+            continue
+        }
+        set master [dict get $modules $top instances $name]
+        if {![dict exists $cells $master] || [dict get $cells $master scan_in] eq ""} {
+            lappend used_other $name
+            continue
+        }
+        incr used_flops
+        if {[dict exists $chained $name]} {
+            lappend faults "the used spare flop $name lies on a chain"
+        }
+        set clock [flop_clock $top $name]
+        if {[lindex $clock 0] eq "fault"} {
+            set clocking "clock: [lindex $clock 1]"
+        } else {
+            set clocking "clocked on the [expr {[lindex $clock 2] ? "falling" : "rising"}] edge of [lindex $clock 1]"
+        }
+        lappend report_lines "used spare flop $name ($master): a functional flop outside the chains, $clocking"
+    }
+    lappend report_lines "used spare flops $used_flops, other used spares [expr {[llength $used_other] ?
+        [join $used_other {, }] : {none}}]"
+
+    set idle 0
+    dict for {instance master} [dict get $modules $top instances] {
+        if {![string match spare_* $instance] || [dict exists $used_spares $instance] || ![dict exists $cells $master]
+                || [dict get $cells $master scan_in] eq ""} continue
+        incr idle
+        set clock_pin [lindex [single_variable [dict get $cells $master clocked_on]] 0]
+        dict for {pin direction} [dict get $cells $master pins] {
+            set net [pin_net $top $instance $pin]
+            if {$direction eq "input" && $pin ne $clock_pin && ($net eq "" || ![tied $top $net])} {
+                lappend faults "the spare flop $instance is not listed as used, but its $pin is\
+                    [expr {$net eq "" ? "open" : "on $net, not tied"}]"
+            } elseif {$direction eq "output" && $net ne "" && [llength [net_loads $top $net]]} {
+                lappend faults "the spare flop $instance is not listed as used, but its $pin drives $net"
+            }
+        }
+    }
+    lappend report_lines "idle spare flops of $top: $idle with every input but the clock tied and no output loaded"
 }
 
 # FLOW REPORTS
