@@ -105,19 +105,17 @@ eco1-change: eco1-base
 # FINAL FILES
 # The database fill of the five masks' metals is drawn again around the change, and the flow's report and GDS
 # stages write the changed top's files.
-ECO1_FILL_RULES := $(ECO1_CHANGE)/fill_rules.json
 ECO1_ORFS = $(call orfs,TOP) RESULTS_DIR=$(ECO1_RESULTS) LOG_DIR=$(ECO1_LOGS) REPORTS_DIR=$(ECO1_REPORTS) \
     OBJECTS_DIR=$(ECO1_BUILD)/objects
 
 .PHONY: eco1-route
 eco1-route: eco1-change
+	mkdir -p $(ECO1_BUILD)/fill
 	@$(STAGE) $(ECO1_STAMPS)/fill $(ECO1_RESULTS)/6_1_fill.odb -- $(ECO1_STAMPS)/change \
-	    $(LUMI_ROOT)/flow/lumi_top/eco1_fill.tcl $(LUMI_ROOT)/scripts/fill_rules.py -- \
-	    bash -c 'python3 $(LUMI_ROOT)/scripts/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
-	    $(ECO1_FILL_RULES) Metal1 Metal2 Metal3 && ECO_CHANGED_DB=$(ECO1_CHANGE)/changed.odb \
-	    ECO_FILL_RULES=$(ECO1_FILL_RULES) ECO_FILL_DB=$(ECO1_RESULTS)/6_1_fill.odb \
-	    $(PNR_RUN) -threads $(ECO1_THREADS) $(LUMI_ROOT)/flow/lumi_top/eco1_fill.tcl > $(ECO1_LOGS)/fill.log 2>&1 \
-	    || { tail -20 $(ECO1_LOGS)/fill.log; exit 1; }'
+	    $(LUMI_ROOT)/flow/lumi_top/eco1_fill.tcl $(ECO_FILL_SCRIPT) $(PLATFORM_FILL_CONFIG) -- \
+	    bash -c '$(ECO1_FILL_ENV) ECO_FILL_SCRIPT=$(ECO_FILL_SCRIPT) ECO_CHANGED_DB=$(ECO1_CHANGE)/changed.odb \
+	    ECO_FILL_DB=$(ECO1_RESULTS)/6_1_fill.odb $(PNR_RUN) -threads $(ECO1_THREADS) \
+	    $(LUMI_ROOT)/flow/lumi_top/eco1_fill.tcl > $(ECO1_LOGS)/fill.log 2>&1 || { tail -20 $(ECO1_LOGS)/fill.log; exit 1; }'
 	grep '^eco fill:' $(ECO1_LOGS)/fill.log
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc

@@ -49,6 +49,11 @@ PARTITION_CELLS = ("lumi_quad",)
 SRAM_CELLS = ("RM_IHPSG13",)
 OVER_SRAMS = {"Metal1": False, "Metal2": False, "Metal5": True}
 
+# A metal-only change draws Metal1 and Metal2 fill anew and takes the rest of the top's own fill from the base's
+# filled GDS, so that Activ, GatPoly and Metal5 stay exactly as in the base.
+CHANGE_METALS = ("Metal1", "Metal2")
+KEPT_IN_CHANGE = (ACTIV, GATPOLY, (METALS["Metal5"], 22))
+
 TILE = 200.0
 BORDER = 2.0
 
@@ -104,20 +109,21 @@ def fill_tile(work):
     result = db.Layout()
     result.dbu = dbu
     result_top = result.create_cell("fill")
-    front_cell = make_fill_cell(result, "front", {layer: shape for layer, shape in FRONT_SHAPES.items()})
     scratch = result.create_cell("scratch")
+    origin = db.Point(0, 0)
 
     # ACTIV AND GATPOLY
-    origin = db.Point(0, 0)
-    footprint = db.DBox(0, 0, 4.1, 6.1).to_itype(dbu)
-    pitch_x = to_dbu(FRONT_PITCH[0], dbu)
-    pitch_y = to_dbu(FRONT_PITCH[1], dbu)
-    scratch.fill_region(front & tile, front_cell.cell_index(), footprint, db.Vector(pitch_x, 0),
-                        db.Vector(0, pitch_y), origin, None, db.Vector(), None)
-    for layer in FRONT_SHAPES:
-        target = result.layer(*layer)
-        result_top.shapes(target).insert(scratch.begin_shapes_rec(target))
-    scratch.clear_insts()
+    if front is not None:
+        front_cell = make_fill_cell(result, "front", {layer: shape for layer, shape in FRONT_SHAPES.items()})
+        footprint = db.DBox(0, 0, 4.1, 6.1).to_itype(dbu)
+        pitch_x = to_dbu(FRONT_PITCH[0], dbu)
+        pitch_y = to_dbu(FRONT_PITCH[1], dbu)
+        scratch.fill_region(front & tile, front_cell.cell_index(), footprint, db.Vector(pitch_x, 0),
+                            db.Vector(0, pitch_y), origin, None, db.Vector(), None)
+        for layer in FRONT_SHAPES:
+            target = result.layer(*layer)
+            result_top.shapes(target).insert(scratch.begin_shapes_rec(target))
+        scratch.clear_insts()
 
     # METAL
     # The small squares of one tile do not see the large ones of the next, so fill keeps half the fill spacing from
@@ -125,7 +131,8 @@ def fill_tile(work):
     search = box.enlarged(to_dbu(BORDER, dbu), to_dbu(BORDER, dbu))
     half_space = to_dbu(METAL_SPACE / 2, dbu)
     inner = db.Region(box.enlarged(-half_space, -half_space))
-    for name, number in METALS.items():
+    for name, area in metal_bases.items():
+        number = METALS[name]
         indexes = [i for i in layout.layer_indexes() if layout.get_info(i).layer == number]
         blocked = db.Region(db.RecursiveShapeIterator(layout, top, indexes, search, True))
         blocked = blocked.sized(to_dbu(METAL_SPACE, dbu))
@@ -134,7 +141,7 @@ def fill_tile(work):
             if found is not None:
                 shapes = db.Region(db.RecursiveShapeIterator(layout, top, found, search, True))
                 blocked += shapes.sized(to_dbu(space, dbu))
-        free = (metal_bases[name] & inner) - blocked
+        free = (area & inner) - blocked
         target = result.layer(number, 22)
         for size, pitch in METAL_PASSES[name]:
             cell = make_fill_cell(result, f"{name}_{size}", {(number, 22): (0, 0, size, size)})
@@ -162,6 +169,7 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--base", help="filled GDS of the base, for a metal-only change")
     options = parser.parse_args()
     if not 1 <= options.threads <= 4:
         sys.exit("fill: use 1 to 4 threads")
@@ -174,6 +182,22 @@ def main():
     front, metal, metal_outside = outline_regions(layout, top)
     metal_bases = {name: metal if OVER_SRAMS[name] else metal_outside for name in METALS}
     print(f"fill: {top.name}, read and outlined in {time.time() - start:.0f} s")
+
+    # BASE OF A METAL-ONLY CHANGE
+    if options.base:
+        front = None
+        metal_bases = {name: metal_bases[name] for name in CHANGE_METALS}
+        base = db.Layout()
+        base.read(options.base)
+        base_top = base.top_cell()
+        if base_top.name != top.name or base.dbu != dbu:
+            sys.exit(f"fill: the base's top is {base_top.name} at {base.dbu} um, the change's {top.name} at {dbu} um")
+        for layer, datatype in KEPT_IN_CHANGE:
+            found = base.find_layer(layer, datatype)
+            if found is None or base_top.shapes(found).is_empty():
+                sys.exit(f"fill: the base's {base_top.name} holds no {layer}/{datatype} fill")
+            if not top.shapes(layout.layer(layer, datatype)).is_empty():
+                sys.exit(f"fill: {options.input} already holds {layer}/{datatype} shapes in {top.name}")
 
     # TILES
     die = top.bbox()
@@ -201,8 +225,15 @@ def main():
                 top.shapes(layout.layer(info.layer, info.datatype)).insert(shapes)
                 counts[(info.layer, info.datatype)] = counts.get((info.layer, info.datatype), 0) + shapes.size()
 
+    # FILL KEPT FROM THE BASE
+    kept = KEPT_IN_CHANGE if options.base else ()
+    for layer, datatype in kept:
+        shapes = base_top.shapes(base.find_layer(layer, datatype))
+        top.shapes(layout.layer(layer, datatype)).insert(shapes)
+        counts[(layer, datatype)] = shapes.size()
+
     for (layer, datatype), count in sorted(counts.items()):
-        print(f"fill: {layer}/{datatype} {count} shapes")
+        print(f"fill: {layer}/{datatype} {count} shapes{' from the base' if (layer, datatype) in kept else ''}")
     layout.write(options.output)
     print(f"fill: wrote {options.output} in {time.time() - start:.0f} s")
 
