@@ -185,6 +185,14 @@ Each level fills its own area. Nothing of the top's fill lies below TopMetal1 in
   windows, and the keep-out check (``flow/lumi_top/fill_keepout.py``), which counts the top's fill shapes below
   TopMetal1 that overlap a partition outline and fails on any.
 
+Metal-only change 1 (release 1.1.1) opens only Metal1 to Metal3 and their vias, so its fill is redrawn on those
+layers alone. The change takes the database fill of Metal1 to Metal3 out and draws it again with the platform's
+rules cut down to those three layers (``flow/lumi_top/eco_fill.tcl``), and the fill of every other layer must come
+out box for box as it went in. The router's DRC must then find no fault on fill. The GDS fill of the changed top
+(``make fill-eco1``) draws Metal1 and Metal2 again and copies the base's Activ, GatPoly and Metal5 fill unchanged,
+and ``make check-eco1-masks`` compares the base's and the changed top's filled GDS, cell by cell, on every layer
+outside the five masks.
+
 No timing of either level sees the fill, because the extraction reads wires alone. The top's typical SPEF,
 extracted once from the final DEF as it stands and once with its ``FILLS`` section taken out, differed only in its
 date line (hand-off trial at commit 275f208). For the partition, ``make check-fill-timing-quad`` bounds the fill's

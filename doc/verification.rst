@@ -104,7 +104,34 @@ At the pins ``DECERR`` and ``SLVERR`` look alike: both shift out zeros and set `
 that for ``0x3C`` and for writes to ``REVISION``, and it checks the code itself only in the model. ``REVISION`` must
 read its value with no ``BUS_ERROR``, and again after a write of ones and a write of zeros. The register map bursts of
 the ``spi`` and ``resets`` runs end at ``REVISION``, so the word that they prefetch is ``0x3C``. The expected metal
-revision is 0 unless a run gives ``+metal_revision=N``, which is meant for a later metal-only revision of the chip.
+revision is 0 in the tree's bench unless a run gives ``+metal_revision=N``, which is meant for a later metal-only
+revision of the chip.
+
+Metal-only change 1 (release 1.1.1) patches the RTL, the model and the top bench in a copy under the build folder
+(``eco/1_fifo_error.patch``, applied by ``make eco1-source``), and sign-off's bench, coverage and mutants of the
+changed top run on that copy (``signoff/lumi_top_eco1.toml``). In the patched bench:
+
+- The expected metal revision is 1, so ``REVISION`` must read ``0x00000101``, and the ``spi`` run prints it as the
+  figure ``revision`` (257), which the changed top's goals bound.
+- The ``link`` run sweeps a ``FLAGS`` write that clears bits 2 and 6 across an underflow before ``RUN``: 24 pauses of
+  ``adc_clk``, the write stepped by half a core cycle over four pause positions. Bit 6 must read as bit 2 after each
+  step, since both are set in the same cycle, and the run fails if the sweep never brackets the fault. With every
+  enable but ``LINK_ERROR``'s set, ``irq`` must stay low during the sweep and while ``FIFO_ERROR`` is set alone.
+  ``IRQ_ENABLE`` must read ``0x3F`` after a write of ones. After the link resets ``LINK_ERROR`` is set and
+  ``FIFO_ERROR`` clear. An overflow sets both, a write of ``0xFFFFFFBF`` leaves ``FIFO_ERROR`` alone and a write of
+  ``0x40`` clears it.
+- The ``marker`` run checks that a wrong marker and a framing error set ``LINK_ERROR`` but not ``FIFO_ERROR``. Its
+  wrong marker is now set at least 100 crossings ahead of the source. In the tree's bench it was set after its
+  crossing had passed, so release 1.1's ``marker`` run never sent a wrong marker, and its checks of one tested
+  nothing. The patch fixes this for the changed top only, since the tree's bench is frozen with the base.
+- The ``resets`` run checks that an underflow sets ``FIFO_ERROR`` with ``LINK_ERROR`` and that ``rst_n`` clears it.
+
+On the patched copy all ten runs pass (30 s together), lines reach 99.5% and branches 98.0%, and mutants are
+caught 30 of 30 and 19 of 20 in control logic, the survivor being the SPI request synchronizer's first stage as in
+release 1.1. No drawn mutant fell in the new logic, so four were made by hand: a clearing write winning over the
+fault, ``irq`` taking bit 6, bit 6 without reset and bit 6 set by the other ``LINK_ERROR`` causes. The bench caught
+all four. The sweep's own check finds a sweep that never brackets the fault but not one that brackets it and misses
+the exact cycle, and a fault held high for several cycles is not tested.
 
 The ``wrap`` run takes the period counter over 65,535. Reaching it by periods would take 131,070 orbits, so
 ``tb/lumi_top_preload.sv``, bound into the sequence block, sets the counter to 65,534 after the lock, and the model
