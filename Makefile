@@ -223,6 +223,7 @@ include $(LUMI_ROOT)/scripts/handoff.mk
 include $(LUMI_ROOT)/scripts/metal_trial.mk
 include $(LUMI_ROOT)/scripts/eco1.mk
 include $(LUMI_ROOT)/scripts/eco1_checks.mk
+include $(LUMI_ROOT)/scripts/fill_timing_top.mk
 
 # PICTURES
 # The layout pictures under doc/images are made by these targets from the final DEF of each level.

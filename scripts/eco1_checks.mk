@@ -127,7 +127,9 @@ ECO1_FLAT_FILES = FLAT_TOP_PARASITICS=extracted FLAT_TOP_NETLIST=$(ECO1_SIGNOFF_
 
 .PHONY: flat-timing-eco1
 flat-timing-eco1:
-	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(ECO1_FLAT_BUILD) $(ECO1_FLAT_FILES)
+	test -s $(ECO1_USED_SPARES) || { echo "flat timing: CAN'T RUN, no used spares in $(ECO1_USED_SPARES)"; exit 2; }
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(ECO1_FLAT_BUILD) $(ECO1_FLAT_FILES) \
+	    FLAT_THROUGH="$(shell cat $(ECO1_USED_SPARES) 2> /dev/null)"
 
 # IR DROP OF BOTH LEVELS
 .PHONY: check-ir-levels-eco1

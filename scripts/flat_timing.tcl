@@ -277,6 +277,26 @@ capture paths {
         -digits 3 -fields {slew cap fanout}
 }
 puts $report $paths
+
+# PATHS THROUGH NAMED CELLS
+# With FLAT_THROUGH set, the worst path through each cell it names (the cells of a metal-only change) is listed.
+set through {}
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+    foreach name $::env(FLAT_THROUGH) {
+        set pins [get_pins -quiet $name/*]
+        if {$pins eq ""} {
+            fail_to_run "no cell $name to report paths through"
+        }
+        set path_end [lindex [find_timing_paths -path_delay $delay -through $pins -sort_by_slack -group_path_count 1] 0]
+        if {$path_end eq ""} {
+            fail_to_run "no timed path through $name"
+        }
+        lappend through [list $name [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]]]
+        capture paths { report_checks -path_delay $delay -through $pins -digits 3 -fields {slew cap fanout} }
+        puts $report $paths
+    }
+}
 close $report
 
 # RESULT
@@ -296,6 +316,10 @@ if {[llength $unannotated] > $limit} {
 }
 puts [format "FLAT %s: worst %s slack %.3f ns, total %.3f ns, %s -> %s" $session $check $worst $tns \
     {*}$worst_path]
+foreach entry $through {
+    puts [format "FLAT %s: through %s, %s slack %.3f ns, %s -> %s" $session [lindex $entry 0] $check \
+        {*}[lrange $entry 1 end]]
+}
 if {$worst < 0} {
     incr failures
 }
