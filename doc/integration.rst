@@ -12,8 +12,11 @@ Hand-off
 
 ``make handoff`` collects what chip integration receives into ``build/handoff``, one folder for each level. It first
 brings both levels up to date with the tree (``make views-quad``, then ``make fill-top`` in a make of its own, so
-that the top reads the partition's own views), and then writes or copies every file from the final routed database of
-each level (``6_final``). It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
+that the top reads the partition's own views, then ``make eco1-route fill-eco1``), and then writes or copies every
+file from the final routed database of each level: the partition's ``6_final`` and, from release 1.1.1 on, the
+changed top of metal-only change 1, whose DEF and database are handed off as ``lumi_top.def`` and ``lumi_top.odb``.
+The release 1.1 bases of both levels stand under ``base/``, and the hand-off compares their SHA-256 with the release
+1.1 record and stops on a difference. It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
 run of the same commit. Nothing under ``build/`` is committed. On the release 1.1 build (commit 2d939ce, after
 its ``make signoff`` and release runs) ``make handoff`` took 114 s at 8 threads and listed 60 files.
 
@@ -58,9 +61,15 @@ its ``make signoff`` and release runs) ``make handoff`` took 114 s at 8 threads 
        ``PASS`` or ``FAIL`` and is written again by ``make handoff``, which stops on a withdrawn cell.
    * - ``base/<level>.def``, ``base/<level>.odb``
      - both
-     - The final routed database of the level (``6_final``) in DEF and in the router's own format, the start of a
-       metal-only change. Their SHA-256 in the manifest shows whether a rebuild from the same commit gives the same
-       base.
+     - The final routed database of release 1.1 (``6_final``) in DEF and in the router's own format, the start of a
+       metal-only change. ``base_check.txt`` compares their SHA-256 with those of the release 1.1 hand-off.
+   * - ``lumi_top.def``, ``lumi_top.odb``
+     - top
+     - The changed top's final database, in DEF and in the router's own format, the start of a further change.
+   * - ``reports/cells.eco1_6_final.rpt``
+     - top
+     - The withdrawn-cell report of the changed top's netlist. The top's other cell reports are those of the base's
+       stages, which the change does not touch.
    * - ``lumi_quad.lef``
      - partition
      - Outline (a whole number of 0.48 um sites wide and 3.78 um rows tall), signal pins on Metal2 (S edge) and

@@ -38,3 +38,22 @@ lumi_top,setup_slack_ns,1.52346
 lumi_top,synth_cells,13465
 lumi_top,timed_endpoints,26346
 lumi_top,wire_length_um,2.26456e+06
+lumi_top-eco1,bench_crossings_per_1000_cycles,400
+lumi_top-eco1,bench_cycles,149082
+lumi_top-eco1,bench_lost_samples,0
+lumi_top-eco1,bench_revision,257
+lumi_top-eco1,bench_workload_end_ns,639254
+lumi_top-eco1,bench_workload_start_ns,469534
+lumi_top-eco1,cell_area_um2,459842
+lumi_top-eco1,core_area_um2,8.38485e+06
+lumi_top-eco1,die_area_um2,1.30755e+07
+lumi_top-eco1,excepted_endpoints,9105
+lumi_top-eco1,exceptions,23
+lumi_top-eco1,hold_slack_ns,0.087053
+lumi_top-eco1,max_delays_ns,209.9
+lumi_top-eco1,period_ns,9.98
+lumi_top-eco1,power_mw,92.4063
+lumi_top-eco1,setup_slack_ns,1.52346
+lumi_top-eco1,synth_cells,13477
+lumi_top-eco1,timed_endpoints,26354
+lumi_top-eco1,wire_length_um,2.26739e+06
