@@ -382,6 +382,50 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - as top-final-6
      - ``release_3.rst``
+   * - eco1-1
+     - lumi_top
+     - 9da278f, base of 2d939ce
+     - metal-only change 1 on the rebuilt release 1.1 top; frozen PASS with Via3 to TopMetal2 unchanged
+     - +4.056 through the change's cells
+     - 0
+     - +0.220 through the change's cells
+     - -
+     - 0 (router); 0 DRC faults on fill
+     - unchanged
+     - ``eco1_1.rst``
+   * - quad-final-8
+     - lumi_quad
+     - 9da278f
+     - as quad-final-7, whole sign-off PASS in ``make signoff``
+     - +1.024
+     - 0
+     - +0.062
+     - -
+     - 0 (router); kit deck clean
+     - 325,761
+     - ``release_4.rst``
+   * - top-eco1-final-1
+     - lumi_top
+     - 9da278f
+     - changed top, filled GDS, whole sign-off PASS in ``make signoff``
+     - +1.523 (func), +2.355 (shift)
+     - 0
+     - +0.087
+     - -
+     - 0 (router); kit deck with density clean
+     - 459,842
+     - ``release_4.rst``
+   * - release-4
+     - both
+     - 9da278f
+     - ``signoff run --release``: partition PASS, changed top PASS
+     - as top-eco1-final-1
+     - 0
+     - as top-eco1-final-1
+     - -
+     - 0
+     - as top-eco1-final-1
+     - ``release_4.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
