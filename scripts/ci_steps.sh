@@ -45,7 +45,7 @@ signoff_step eco1-function signoff/lumi_top_eco1.toml --only lock,design,bench -
 # The spare and revision tie checks stop at the placed DEFs here, since the top is not routed in CI.
 step eco-placed make ECO_STAGE=placement check-spares-quad check-spares-top check-revision-ties
 step check-bad-inputs make ECO_STAGE=placement test-checks test-checks-top test-project-checks test-fill-timing-check \
-    test-spares-check test-revision-ties-check test-spare-coverage-top
+    test-spares-check test-revision-ties-check test-spare-coverage-top test-power-analysis
 
 echo
 if [ "$failed" -gt 0 ]; then
