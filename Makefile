@@ -227,6 +227,7 @@ include $(LUMI_ROOT)/scripts/fill_timing_top.mk
 include $(LUMI_ROOT)/scripts/power_analysis.mk
 include $(LUMI_ROOT)/scripts/activity_analysis.mk
 include $(LUMI_ROOT)/scripts/sizing_trial.mk
+include $(LUMI_ROOT)/scripts/hold_trial.mk
 
 # PICTURES
 # The layout pictures under doc/images are made by these targets from the final DEF of each level.
