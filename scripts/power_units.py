@@ -12,7 +12,8 @@ from lef_macros import read_lefs
 QUAD_RULES = [
     (r"\.u_hist\.u_ram\.u_sram$", "histogram SRAMs"),
     (r"\.u_hist\.", "histogram engine and forwarding"),
-    (r"\.u_lane\w*\.(u_divider\.|g_table\[|phase\[)", "phase divider and correction table"),
+    (r"\.u_lane\w*\.g_table\[", "phase correction tables"),
+    (r"\.u_lane\w*\.(u_divider\.|phase\[)", "phase divider"),
     (r"\.u_lane\w*\.(next_)?charge_a\[", "linearization and pedestal"),
     (r"\.u_lane\w*\.(product_low_b|product_high_b|energy_c|energy_d|energy)\[", "gain and energy"),
     (r"\.u_lane\w*\.over(_d)?\$", "window and threshold"),
@@ -500,6 +501,7 @@ def main():
     shared_cells = 0
     shared_mw = 0.0
     placements = []
+    areas = defaultdict(float)
     for name, (master, values) in table.items():
         milliwatts = [value * 1e3 for value in values]
         if name in own:
@@ -517,6 +519,7 @@ def main():
                     shared_mw += milliwatts[3]
         placements.append((name, master, shares))
         for unit, share in shares.items():
+            areas[unit] += share * macros[master].area
             row = sums[unit]
             row[0] += share
             for column in range(4):
@@ -578,19 +581,22 @@ def main():
     # TABLES
     rows = sorted(sums.items(), key=lambda item: -item[1][4])
     with open(args.tsv, "w") as stream:
-        stream.write("unit\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tshare_pct\n")
+        stream.write("unit\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tshare_pct\tarea_um2\n")
         for unit, row in rows:
             stream.write(f"{unit}\t{row[0]:.1f}\t{row[1]:.6f}\t{row[2]:.6f}\t{row[3]:.6f}\t{row[4]:.6f}\t"
-                         f"{100 * row[4] / total[4]:.3f}\n")
+                         f"{100 * row[4] / total[4]:.3f}\t{areas[unit]:.1f}\n")
         stream.write(f"total\t{total[0]:.1f}\t{total[1]:.6f}\t{total[2]:.6f}\t{total[3]:.6f}\t{total[4]:.6f}\t"
-                     f"100.000\n")
+                     f"100.000\t{sum(areas.values()):.1f}\n")
 
     def figure(value, digits):
         return f"{round(value, digits) + 0.0:.{digits}f}"
 
-    header = ["Unit", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (uW)", "Total (mW)", "Share (%)"]
+    areas["total"] = sum(areas.values())
+    header = ["Unit", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (uW)", "Total (mW)", "Share (%)",
+              "Area (um2)"]
     body = [[unit, figure(row[0], 0), figure(row[1], 3), figure(row[2], 3), figure(1e3 * row[3], 2),
-             figure(row[4], 3), figure(100 * row[4] / total[4], 1)] for unit, row in rows + [("total", total)]]
+             figure(row[4], 3), figure(100 * row[4] / total[4], 1), figure(areas[unit], 0)]
+            for unit, row in rows + [("total", total)]]
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     title = f"Power of {module} by unit"
