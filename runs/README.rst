@@ -426,6 +426,61 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - as top-eco1-final-1
      - ``release_4.rst``
+   * - quad-sizing-trial-1
+     - lumi_quad
+     - 6347bfa on the 9da278f build
+     - power recovery on a copy of the routed partition, touched nets routed afresh; sign-off electrical FAIL (10 slew, 2 load)
+     - not recorded
+     - 0
+     - not recorded
+     - -
+     - 0 (router)
+     - not recorded
+     - ``power_1.rst``
+   * - quad-sizing-trial-2
+     - lumi_quad
+     - 6347bfa on the 9da278f build
+     - power recovery, touched nets mended in place; sign-off timing and power PASS
+     - +0.513
+     - 0
+     - +0.062
+     - -
+     - 0 (router)
+     - 324,908
+     - ``power_1.rst``
+   * - top-hold-trial-1
+     - lumi_top
+     - 6347bfa on the 9da278f build
+     - changed top without the routed ECO's 372 hold buffers; sign-off timing PASS
+     - +1.5235
+     - 0
+     - +0.0094
+     - -
+     - 0 (router)
+     - 455,048
+     - ``power_1.rst``
+   * - top-hold-trial-2
+     - lumi_top
+     - 6347bfa on the 9da278f build
+     - as trial 1 with hold repaired again (8 buffers, 3 resized); sign-off timing PASS
+     - +1.5235
+     - 0
+     - +0.0812
+     - -
+     - 0 (router)
+     - 455,134
+     - ``power_1.rst``
+   * - top-hold-trial-3
+     - lumi_top
+     - 6347bfa on the 9da278f build
+     - as trial 1 with the missed ends repaired alone (1 buffer); sign-off timing and power PASS
+     - +1.5235
+     - 0
+     - +0.0256
+     - -
+     - 0 (router)
+     - 455,057
+     - ``power_1.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
