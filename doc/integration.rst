@@ -319,6 +319,51 @@ grid. The partition holds its static drop to 1.0% from these pins, and the top h
 The partition's straps cover about 6% of its area, so the die's TopMetal1 density (25% to 70%, the kit's TM1.c and
 TM1.d) has to come from the top's own straps and fill, and likewise for TopMetal2.
 
+Power
+-----
+
+Power is sign-off's power check on the final netlist of each level with its extracted parasitics, running the
+workload of the level's own bench at the signed-off period. The figures below come from the release 1.1.1 build
+(``runs/power_1.rst``), with ``signoff/lumi_quad_power_fast.toml``, ``signoff/lumi_top_eco1_power_fast.toml`` and
+``signoff/lumi_top_eco1_power_window.toml`` for the fast corner and the steady window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``lumi_quad``, each
+     - 17.63 mW
+     - 22.38 mW
+   * - ``lumi_top`` with its four partitions (chip)
+     - 92.41 mW
+     - 116.39 mW
+   * - of which the core supply VDD, without the pads
+     - 84.81 mW (70.7 mA)
+     - 106.98 mW (81.0 mA)
+   * - of which the pads, VDD and IOVDD together
+     - 7.60 mW
+     - 9.41 mW
+
+At the typical corner the partitions take 76% of the chip's power and their histogram SRAMs 38%, the pads 8%, and
+the top's own logic and clock trees 15%. The clock trees take 12% of a partition and 5% of the chip. Over one
+integration period of steady traffic the chip takes 97.43 mW at the typical corner.
+
+The top's figure counts each partition at its own bench's power, whose crossings are busier than a luminometer's
+but come at 0.306 per cycle against 0.4 in operation. Two parts of the figures are known to be off, so a board must
+not size its supply from them alone:
+
+- The SRAM figures rest on the SRAMs' Liberty power and are estimates. The power analysis takes their chip select
+  and read or write enable as independent, while the RTL ties them together, so it undercounts the accesses: the
+  partition's two SRAMs would take 13.6 mW in its bench instead of 8.8 mW.
+- The bidirectional pads of ``adc_ch02`` and ``adc_ch03`` are counted as if they drove their pins, about 7.2 mW
+  that the chip does not draw in functional mode.
+
+Our estimate in operation, at the typical corner with the SRAM accesses counted in full, is 24.6 mW per partition
+and about 128 mW for the chip before the pad correction (``runs/power_1.rst``, section Workload). Sign-off's IR
+drop used the typical figures above, each partition at 17.63 mW, with the pads' own current left out.
+
 Placement
 ---------
 
@@ -461,22 +506,21 @@ partition's input pins and beside each gate that a partition output drives.
 Open items
 ----------
 
-Both levels are signed off at release 1.0.1 (commit 806e8d0): the whole sign-off of each gave ``SIGNOFF PASS`` in
-``make signoff`` from a clean checkout and again with the release bars (README, section Release 1.0.1). Sign-off's
-pending list is empty. Release 1.0 had left one row open at the top, the shift-mode load of the scan outputs, which
-the constraints now describe without an outside driver (Glauconite-LUMI specification, section Test).
+Both levels are signed off at release 1.1.1 (commit 9da278f): the partition and the changed top gave ``SIGNOFF
+PASS`` in ``make signoff`` from a clean checkout and again with the release bars (README, section Release 1.1.1).
+Sign-off's pending list is empty.
 
 Open points:
 
 - The hand-off SPEF of both levels comes from the project's extraction, not from sign-off's own, and no SPEF models
-  the fill. For the partition, ``make check-fill-timing-quad`` bounds the fill (section Fill); the top's fill has
-  no such bound beyond the SPEF comparison with and without the flow's fill, which did not cover the GDS fill of
-  ``make fill-top``.
+  the fill. ``make check-fill-timing-quad`` and ``make check-fill-timing-eco1`` bound the fill of each level with
+  the fill grounded (section Fill); floating fill and coupling across the partition's edge are in neither bound.
 - The partition's mode files resolve the port budgets' reference register at the slow corner alone.
 - The partition's Metal5 fill is drawn by the flow's fill stage and held in its DEF and GDS; the partition's
   sign-off DRC checks its rules but not density, which the top's DRC judges over the whole chip.
 - At a release the partition's bit-25 mutant of the histogram's incrementer survives (29 of 30), since the main
   bench can't reach a count of 2^25 (Glauconite-LUMI verification, section Partition bench).
+- The power figures undercount the SRAMs' accesses and overcount the bidirectional pads (section Power).
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. Two builds of the top's filled GDS, compared record by
   record, differ only in the dates of the library and structure headers.
