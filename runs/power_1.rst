@@ -634,6 +634,10 @@ Not done, and weak points
 - Sign-off's power leaves out glitches, since its activity comes from a run without cell delays.
 - The split of pad power between VDD and IOVDD is not measured.
 - The fast-corner figure covers the whole run; the steady window was run at the typical corner only.
-- Why the routed ECO put delay chains on ADC capture inputs with 1.87 ns of hold slack is not settled. The ECO times
-  both corners in one session, which can give a divided or inverted clock the slow corner's latency at the fast one.
+- Why the routed ECO put delay chains on ADC capture inputs is not settled. Those paths had about 1.0 ns of hold
+  slack at the fast corner before the ECO (OpenROAD on the ``5_1_grt`` DEF with estimated wires), and the same with
+  the fast corner alone or with both corners loaded, so the two-corner session does not explain them there. It
+  does give ``clk_axi`` the slow tree's latency at the fast corner (the SPI master's registers read -0.91 ns), but
+  the ECO's log names only 4 endpoints with hold violations, the worst at 0.019 ns on an SRAM input. The ECO's own
+  session in the router was not run again.
 - The trials' layouts went through sign-off's timing and power only.
