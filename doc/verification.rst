@@ -54,7 +54,9 @@ catch the bit-25 mutant of the histogram's incrementer:
   section Receive), so the run would last about 67 million cycles. The main bench's ``workload`` run simulates 453 us
   (45,400 cycles) in 0.235 s, about 193,000 cycles a second (Verilator 5.046, one thread, on this machine), so that
   run alone would take about 350 s, where sign-off wants all runs together under 40 s, and its mutant check repeats
-  them for every mutant.
+  them for every mutant. The partition alone, with an idle bus and nothing checked, simulates 1.4 to 1.9 million
+  cycles a second, so even a run that only counted would take 35 to 48 s, and gate-level simulation repeats every
+  run on two netlists from four starts.
 
 Chip bench
 ----------
@@ -80,7 +82,9 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
    * - ``init``
      - start from a random state with the SRAMs unknown, ``DP_RESET`` in mid-period, reads while it is held
    * - ``marker``
-     - a marker that disagrees, per-buffer ``PERIOD_INFO``, reads during runs of 2-cycle crossings
+     - a marker on slot 2,000 of a period's first orbit and a missing marker, each with ``LOCKED``, ``LINK_ERROR``
+       and the relock read, the open period's ``PERIOD_INFO`` and per-bunch words, a framing error, reads during
+       runs of 2-cycle crossings
    * - ``resets``
      - short resets in several phases, resets alone and together, ``rst_n`` stepped through bus transfers
    * - ``tables``
@@ -92,6 +96,14 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
      - ``rst_n`` while ``adc_clk`` is stopped, 17 times, each one crossing later after the link started and with
        a framing error in the crossing captured last, then reset and set-up with ``adc_clk`` stopped and the first
        whole period after it starts
+
+Up to release 1.1.1 the ``marker`` run set its wrong marker for a crossing that the source had already made, so
+it never sent one, and its checks compared the chip with the model, which had seen no wrong marker either. The run
+now places the marker in the next period that starts ahead of the source and fails if that crossing went without
+it. It reads ``LOCKED``, ``ACCUMULATING`` and ``LINK_ERROR`` before the old orbit's next marker would be due, and
+checks the specified response directly as well as against the model: ``PERIOD_INFO`` reads one orbit and the link
+error, and the per-bunch words are empty from the crossing before the marker on. A copy of the RTL that missed
+wrong markers, and one that missed missing markers, each failed the run. The old run passed the first.
 
 In test mode the pads of ``adc_ch02`` and ``adc_ch03`` drive the scan outputs, so the ``testmode`` run releases
 them. Those two channels then carry the partition's scan outputs (low in the RTL, the last flop of a chain in the
@@ -120,10 +132,8 @@ changed top run on that copy (``signoff/lumi_top_eco1.toml``). In the patched be
   ``IRQ_ENABLE`` must read ``0x3F`` after a write of ones. After the link resets ``LINK_ERROR`` is set and
   ``FIFO_ERROR`` clear. An overflow sets both, a write of ``0xFFFFFFBF`` leaves ``FIFO_ERROR`` alone and a write of
   ``0x40`` clears it.
-- The ``marker`` run checks that a wrong marker and a framing error set ``LINK_ERROR`` but not ``FIFO_ERROR``. Its
-  wrong marker is now set at least 100 crossings ahead of the source. In the tree's bench it was set after its
-  crossing had passed, so release 1.1's ``marker`` run never sent a wrong marker, and its checks of one tested
-  nothing. The patch fixes this for the changed top only, since the tree's bench is frozen with the base.
+- The ``marker`` run checks that a wrong marker, a missing marker and a framing error set ``LINK_ERROR`` but not
+  ``FIFO_ERROR``.
 - The ``resets`` run checks that an underflow sets ``FIFO_ERROR`` with ``LINK_ERROR`` and that ``rst_n`` clears it.
 
 On the patched copy all ten runs pass (30 s together), lines reach 99.5% and branches 98.0%, and mutants are
@@ -231,7 +241,8 @@ The new runs catch these former survivors:
 - The pin-reset input of the write side's test-mode bypass stuck at 0, by ``testmode``: the write side stays in
   reset, so the link never comes up.
 
-One survivor is left, and no pin sequence within the interface shows it:
+Two mutants are left that no pin sequence within the interface shows, a survivor of the top and one that the
+partition's sign-off sets aside:
 
 - The SPI request synchronizer's first stage without reset. It keeps the request toggle of the last bus clock edge
   before ``rst_n``, and if that was 1, the bus side starts two requests after the reset, 1 and 5 bus clock cycles
@@ -243,8 +254,16 @@ One survivor is left, and no pin sequence within the interface shows it:
   whose own response overwrites it first. This holds for a frame that starts at once after ``rst_n`` and in test
   mode too. A copy of the RTL with this mutant passed all ten chip runs in Verilator, and in the ``spi`` and
   ``resets`` runs alone 40 resets started the replay.
-- The partition's bus write-data register without reset is reloaded before anything reads it; sign-off sets it
-  aside as a scan-mode-only difference.
+- The partition's bus write-data register (``u_bus.write_data``) without reset. After a write and then ``rst_n`` it
+  keeps the write's data where the RTL clears it. Every reader is qualified by ``write_go`` or ``s_axi_awready``, and
+  both rise only after the edge that loads the register again, so with ``scan_en`` low no output and no SRAM pin
+  changes. With ``scan_en`` high every clock gate opens. The first edge then loads the old data into ``HIST_SHIFT``,
+  ``WINDOW`` and the channel registers for one cycle, and into entry 0 of each phase table until that entry is loaded
+  again, and from there it reaches ``s_axi_rdata``, the summaries and the SRAM addresses. The netlist shifts its scan
+  chains in that mode, and sign-off holds ``scan_en`` low, so it sets the mutant aside without proof. That analysis
+  took 6.0 s of its 12 s CPU limit in the record run of release 1.1.1 and 9.6 s in a function-only run at 10eff9f. In
+  the release run of release 1.1.1, on a machine shared with CI, it was stopped undecided and the mutant counted as a
+  survivor.
 
 Not tested
 ----------

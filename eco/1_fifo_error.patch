@@ -152,7 +152,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
    localparam int EVENT_WRITE = 0;
    localparam int EVENT_READ  = 1;
    localparam int EVENT_FAULT = 2;
-@@ -166,6 +170,7 @@
+@@ -167,6 +171,7 @@
    real          adc_fast_ns = 0.0;
    int           adc_run_length = 0;                // runs of this many crossings 2 and 3 cycles apart
    longint       adc_stop_index = -1;               // adc_clk stays low after the falling edge of this crossing
@@ -160,7 +160,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
    bit           adc_stopped = 0;
  
    function automatic logic [7:0] encode_charge(int charge);
-@@ -641,6 +646,8 @@
+@@ -642,6 +647,8 @@
        #(settle_delay(1.0, 5.0, source_random));
        adc_level = adc_rise_pins(codes);
        adc_orbit = orbit_bits[1];
@@ -169,7 +169,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
        if (adc_extra_delay > 0.0)
          adc_gap_index = crossing_codes.size() - 1;
        edge_time += half + adc_extra_delay;
-@@ -896,6 +903,13 @@
+@@ -897,6 +904,13 @@
    always @(posedge irq)
      irq_rise_cycle = core_cycle;
  
@@ -183,7 +183,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
    always @(negedge adc_clk)
      last_fall_time = $realtime;
  
-@@ -1141,7 +1155,7 @@
+@@ -1142,7 +1156,7 @@
      // SEQUENCE HELPERS
      // Start a frame so that the bus access of the given bit lands the given cycles after crossing index is
      // popped: bit 63 is the word of a one-word write, bit 31 the first word of a read
@@ -192,7 +192,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
        real frame_ns = CS_LEAD_NS + 10.0 + real'(bit_index) * 2.0 * SCK_HALF_NS + AXI_LATENCY * period_ns;
        real target = crossing_time(index) + (POP_LATENCY + cycles_after) * period_ns - frame_ns;
        wait_until_time(target);
-@@ -1275,6 +1289,72 @@
+@@ -1276,6 +1290,72 @@
        check_register(STATUS, "STATUS after the release", STATUS_STABLE);
      endtask
  
@@ -265,7 +265,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
      // LINK RESETS
      // One reset cuts an accumulating orbit, the others fall in the same period while nothing accumulates, one of
      // them with the next marker still in the FIFO. The periods after them must be exact. Periods of 4 orbits
-@@ -1285,9 +1365,12 @@
+@@ -1286,9 +1366,12 @@
        longint reset_index;
        longint marker;
        int     step = 0;
@@ -280,7 +280,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
  
        reset_index = lock_index + 900 + host_random.range(0, 7);
        link_reset_near(reset_index, "accumulating");
-@@ -1300,6 +1383,8 @@
+@@ -1301,6 +1384,8 @@
            step++;
          end
        end
@@ -289,7 +289,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
  
        // Two FIFO overflows, each of 30 crossings 12 ns apart, which fill the FIFO about halfway through. The
        // second must be seen as well as the first. The data still meet the capture window at this rate, so no
-@@ -1311,8 +1396,20 @@
+@@ -1312,8 +1397,20 @@
          schedule_fault(crossing_cycle[crossing_codes.size() - 12] + POP_LATENCY, 2 * SPREAD);
          wait_cycles(40);
          check_register(STATUS, "LOCKED cleared by a FIFO overflow", STATUS_STABLE);
@@ -312,7 +312,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
        end
  
        // the period with the resets
-@@ -1502,6 +1599,7 @@
+@@ -1503,6 +1600,7 @@
        clear_flags(1 << FLAG_BUS_ERROR);
        read_register(REVISION, value, '1, "REVISION");
        expect_value("REVISION", value, revision_value());
@@ -320,52 +320,34 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
        check_register(FLAGS, "no BUS_ERROR after a read of REVISION");
        write_register(REVISION, 32'hFFFF_FFFF);
        check_register(FLAGS, "BUS_ERROR after a write of ones to REVISION");
-@@ -1718,6 +1816,7 @@
-     // MARKER ERRORS AND READS DURING 2-CYCLE CROSSINGS
-     task test_marker();
-       logic [31:0] words[$];
-+      logic [31:0] value;
-       longint      bad;
-       watchdog_cycles = 100000;
-       irq_mask = 1 << FLAG_PERIOD_READY;
-@@ -1737,15 +1836,20 @@
-       spi_cs_hold_ns = 100.0;
-       check_register(SCRATCH, "write with spi_cs_n 50 ns after the last edge");
- 
--      // a marker in the first orbit of the period, in the bank of BUNCH_OFFSET, 2 cycles after the crossing before it
-+      // A marker in the second period, in the bank of BUNCH_OFFSET, 2 cycles after the crossing before it. The reads
-+      // above can outlast slot 3100 of the period's first orbit, so the marker goes no earlier than 100 crossings
-+      // ahead of the source.
-       bad = lock_index + 2 * BUNCHES + 3100;
-+      if (bad < made_count + 100)
-+        bad = made_count + 100;
-       while ((bad - lock_index) % BUNCHES % 4 != 0 || (bad / adc_run_length) % 2 != 0 || bad % adc_run_length == 0)
-         bad++;
-       bad_marker_index = bad;
-       wait_crossing(bad + 40);
-       $display("marker: wrong marker at crossing %0d, slot %0d of the orbit", bad, (bad - lock_index) % BUNCHES);
-       check_register(STATUS, "LOCKED cleared by a wrong marker", STATUS_STABLE);
--      check_register(FLAGS, "LINK_ERROR after a wrong marker");
-+      read_register(FLAGS, value, '1, "LINK_ERROR after a wrong marker");
+@@ -1773,7 +1871,7 @@
+       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a wrong marker");
+       expect_value("LOCKED and ACCUMULATING after a wrong marker", value, 0, LOCK_BITS);
+       read_register(FLAGS, value, '1, "LINK_ERROR after a wrong marker");
+-      expect_value("LINK_ERROR after a wrong marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
 +      expect_value("LINK_ERROR without FIFO_ERROR after a wrong marker", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
        adc_run_length = 0;
  
-       // the period ends with fewer orbits, and its PERIOD_INFO stays with its buffer until the release
-@@ -1759,10 +1863,12 @@
-       check_register(PERIOD_INFO, "PERIOD_INFO after the release");
- 
-       // a marker seen at one edge only
-+      clear_flags(1 << FLAG_LINK_ERROR);
-       framing_index = made_count + 100;
-       wait_crossing(framing_index + 40);
-       check_register(STATUS, "LOCKED cleared by a framing error", STATUS_STABLE);
--      check_register(FLAGS, "LINK_ERROR after a framing error");
-+      read_register(FLAGS, value, '1, "LINK_ERROR after a framing error");
+       // locked again at the next marker, but the open period accumulates nothing more
+@@ -1821,7 +1919,7 @@
+       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a missing marker");
+       expect_value("LOCKED and ACCUMULATING after a missing marker", value, 0, LOCK_BITS);
+       read_register(FLAGS, value, '1, "LINK_ERROR after a missing marker");
+-      expect_value("LINK_ERROR after a missing marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
++      expect_value("LINK_ERROR without FIFO_ERROR after a missing marker", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
+       wait_crossing(missing + BUNCHES + 40);
+       read_register(STATUS, value, STATUS_STABLE, "STATUS after the lock that follows a missing marker");
+       expect_value("LOCKED after a missing marker", value, 1 << STATUS_LOCKED, 1 << STATUS_LOCKED);
+@@ -1833,7 +1931,7 @@
+       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a framing error");
+       expect_value("LOCKED and ACCUMULATING after a framing error", value, 0, LOCK_BITS);
+       read_register(FLAGS, value, '1, "LINK_ERROR after a framing error");
+-      expect_value("LINK_ERROR after a framing error", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
 +      expect_value("LINK_ERROR without FIFO_ERROR after a framing error", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
      endtask
  
      // RESETS IN MID-TRAFFIC, AT THEIR SHORTEST, ALONE AND TOGETHER
-@@ -1821,6 +1927,8 @@
+@@ -1892,6 +1990,8 @@
  
        // everything comes back; a FIFO underflow then stops accumulation at once
        start_chip(2, 0, 0);
@@ -374,7 +356,7 @@ diff -ru a/tb/lumi_top_tb.sv b/tb/lumi_top_tb.sv
        wait_crossing(lock_index + 1700);
        gap = adc_gap_index;
        adc_extra_delay = 60.0;
-@@ -1828,11 +1936,18 @@
+@@ -1899,11 +1999,18 @@
        schedule_fault(crossing_cycle[adc_gap_index] + POP_LATENCY + 4, SPREAD);
        wait_cycles(40);
        check_register(STATUS, "LOCKED cleared by a FIFO underflow", STATUS_STABLE);

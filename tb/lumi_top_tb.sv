@@ -159,6 +159,7 @@ module lumi_top_tb;
   int           orbit_position = 1000;       // slot of the next crossing to be made, marker at 0
   longint       made_count = 0;
   longint       bad_marker_index = -1;
+  longint       missing_marker_index = -1;           // this crossing of slot 0 goes without the marker
   longint       framing_index = -1;
   real          adc_extra_delay = 0.0;
   longint       adc_gap_index = -1;               // crossing after which adc_extra_delay was taken
@@ -217,7 +218,7 @@ module lumi_top_tb;
     bit marker;
     if (made_count == bad_marker_index)
       orbit_position = 0;
-    marker = (orbit_position == 0);
+    marker = (orbit_position == 0) && (made_count != missing_marker_index);
     codes = make_codes(orbit_position);
     orbit_bits = {marker, marker};
     if (made_count == framing_index)
@@ -1717,9 +1718,18 @@ module lumi_top_tb;
 
     // MARKER ERRORS AND READS DURING 2-CYCLE CROSSINGS
     task test_marker();
+      localparam logic [31:0] LOCK_BITS = (1 << STATUS_LOCKED) | (1 << STATUS_ACCUMULATING);
+      localparam int          BAD_SLOT = 2000;
       logic [31:0] words[$];
+      logic [31:0] more[$];
+      logic [31:0] value;
+      longint      period_start;
       longint      bad;
-      watchdog_cycles = 100000;
+      longint      missing;
+      int          number;
+      int          first;
+      int          count;
+      watchdog_cycles = 130000;
       irq_mask = 1 << FLAG_PERIOD_READY;
       start_chip(2, 1);
 
@@ -1737,32 +1747,93 @@ module lumi_top_tb;
       spi_cs_hold_ns = 100.0;
       check_register(SCRATCH, "write with spi_cs_n 50 ns after the last edge");
 
-      // a marker in the first orbit of the period, in the bank of BUNCH_OFFSET, 2 cycles after the crossing before it
-      bad = lock_index + 2 * BUNCHES + 3100;
+      // A marker in the first orbit of the next period that starts ahead of the source, in the bank of
+      // BUNCH_OFFSET, 2 cycles after the crossing before it. The reads above outlast the second period's first
+      // orbit. The marker's slot leaves time for the reads below before the old orbit's next marker would be due.
+      period_start = lock_index + 2 * BUNCHES;
+      number = 2;
+      while (period_start + BAD_SLOT < made_count + 100) begin
+        period_start += 2 * BUNCHES;
+        number++;
+      end
+      bad = period_start + BAD_SLOT;
       while ((bad - lock_index) % BUNCHES % 4 != 0 || (bad / adc_run_length) % 2 != 0 || bad % adc_run_length == 0)
         bad++;
       bad_marker_index = bad;
+      for (int n = 2; n < number; n++) begin
+        wait_period($sformatf("PERIOD_READY of period %0d", n));
+        release_period(n);
+      end
+
+      // the wrong marker drops the lock at once and sets LINK_ERROR
       wait_crossing(bad + 40);
+      if (crossing_marker[bad] !== 1'b1)
+        fail($sformatf("bench: crossing %0d went without the wrong marker", bad));
       $display("marker: wrong marker at crossing %0d, slot %0d of the orbit", bad, (bad - lock_index) % BUNCHES);
-      check_register(STATUS, "LOCKED cleared by a wrong marker", STATUS_STABLE);
-      check_register(FLAGS, "LINK_ERROR after a wrong marker");
+      read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a wrong marker");
+      expect_value("LOCKED and ACCUMULATING after a wrong marker", value, 0, LOCK_BITS);
+      read_register(FLAGS, value, '1, "LINK_ERROR after a wrong marker");
+      expect_value("LINK_ERROR after a wrong marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
       adc_run_length = 0;
+
+      // locked again at the next marker, but the open period accumulates nothing more
+      wait_crossing(bad + BUNCHES + 40);
+      read_register(STATUS, value, STATUS_STABLE, "STATUS after the lock that follows a wrong marker");
+      expect_value("LOCKED without ACCUMULATING after a wrong marker", value, 1 << STATUS_LOCKED, LOCK_BITS);
 
       // the period ends with fewer orbits, and its PERIOD_INFO stays with its buffer until the release
       wait_period("PERIOD_READY of the period with a wrong marker");
-      check_register(PERIOD_INFO, "PERIOD_INFO of a period with a wrong marker");
-      read_bunches(chip_bunch(bad, lock_index) - 5, 10, "bunches around the wrong marker");
+      read_register(STATUS, value, STATUS_STABLE, "STATUS in the period after a wrong marker");
+      expect_value("LOCKED and ACCUMULATING in the period after a wrong marker", value, LOCK_BITS, LOCK_BITS);
+      read_register(PERIOD_INFO, value, '1, "PERIOD_INFO of a period with a wrong marker");
+      expect_value("one orbit and a link error in PERIOD_INFO", value, 32'h0001_0001);
+
+      // The orbit is accumulated up to the crossing two before the marker. The one just before it goes out with
+      // the marker's pop, which the error stops.
+      first = (chip_bunch(bad, lock_index) + BUNCHES - 5) % BUNCHES;
+      count = (first + 10 > BUNCHES) ? BUNCHES - first : 10;
+      read_burst(BUNCH_WINDOW + 8 * first, 2 * count, words, '1, 0, "bunches around the wrong marker");
+      if (count < 10) begin
+        read_burst(BUNCH_WINDOW, 2 * (10 - count), more, '1, 0, "bunches around the wrong marker");
+        words = {words, more};
+      end
+      if (words.size() != 20)
+        fail($sformatf("%0d of 20 per-bunch words read around the wrong marker", words.size()));
+      foreach (words[i])
+        if (i % 2 == 1 && (|{words[i - 1], words[i]}) != (i < 8))
+          fail($sformatf("bunch %0d slots from a wrong marker %s", i / 2 - 5, (i < 8) ? "empty" : "accumulated"));
       read_histograms(0, "period with a wrong marker", 3, 2);
       check_register(PERIOD_NUMBER, "PERIOD_NUMBER of a period with a wrong marker");
       check_register(PERIOD_INFO, "PERIOD_INFO of a period with a wrong marker, read again");
-      release_period(2);
+      release_period(number);
       check_register(PERIOD_INFO, "PERIOD_INFO after the release");
 
+      // a crossing numbered BUNCH_OFFSET without the marker, and the lock at the next marker
+      clear_flags(1 << FLAG_LINK_ERROR);
+      missing = next_marker_index();
+      if (missing < made_count + 100)
+        missing += BUNCHES;
+      missing_marker_index = missing;
+      wait_crossing(missing + 40);
+      if (crossing_marker[missing] !== 1'b0 || crossing_position[missing] != 0)
+        fail($sformatf("bench: crossing %0d is not a crossing of slot 0 without the marker", missing));
+      $display("marker: no marker at crossing %0d", missing);
+      read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a missing marker");
+      expect_value("LOCKED and ACCUMULATING after a missing marker", value, 0, LOCK_BITS);
+      read_register(FLAGS, value, '1, "LINK_ERROR after a missing marker");
+      expect_value("LINK_ERROR after a missing marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
+      wait_crossing(missing + BUNCHES + 40);
+      read_register(STATUS, value, STATUS_STABLE, "STATUS after the lock that follows a missing marker");
+      expect_value("LOCKED after a missing marker", value, 1 << STATUS_LOCKED, 1 << STATUS_LOCKED);
+
       // a marker seen at one edge only
+      clear_flags(1 << FLAG_LINK_ERROR);
       framing_index = made_count + 100;
       wait_crossing(framing_index + 40);
-      check_register(STATUS, "LOCKED cleared by a framing error", STATUS_STABLE);
-      check_register(FLAGS, "LINK_ERROR after a framing error");
+      read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a framing error");
+      expect_value("LOCKED and ACCUMULATING after a framing error", value, 0, LOCK_BITS);
+      read_register(FLAGS, value, '1, "LINK_ERROR after a framing error");
+      expect_value("LINK_ERROR after a framing error", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
     endtask
 
     // RESETS IN MID-TRAFFIC, AT THEIR SHORTEST, ALONE AND TOGETHER
