@@ -11,22 +11,23 @@ Partition: lost reset of ``u_bus.write_data``
 Row 17 of the partition's mutant draw read ``set aside`` in the record run of release 1.1.1 and ``survived`` in its
 release run, on the same RTL. Its set-aside analysis runs under a CPU limit of 12 s. The record run's log ends with
 "Property proved. Time = 5.99 sec". In the release run, which shared the machine with a CI run, the same steps took
-2.2 to 2.5 times as long and the log stops without a verdict, so the mutant counted as a survivor. The release
-run's bench stage took 554 s against 300 s in the record run.
+2.2 to 2.5 times as long and the log stops without a verdict, so the mutant counted as a survivor. The release run's
+bench stage took 554 s against 300 s in the record run.
 
 No run can catch it. Every reader of the register is qualified by ``write_go`` or ``s_axi_awready``, and both rise
-only after the edge that loads it again, so with ``scan_en`` low no output and no SRAM pin changes. It shows only with
-``scan_en`` high, which sign-off holds low (Glauconite-LUMI verification, section Mutants). It stays listed with this
-cause. In the run below the analysis took 9.6 s of its 12 s, so a loaded machine can turn it into a survivor again.
+only after the edge that loads it again, so with ``scan_en`` low no output and no SRAM pin changes. It shows only
+with ``scan_en`` high, which sign-off holds low (Glauconite-LUMI verification, section Mutants and coverage). It
+stays listed with this cause. In the run below the analysis took 9.6 s of its 12 s, so a loaded machine can turn it
+into a survivor again.
 
 Top: the ``marker`` run
 -----------------------
 
 The run armed its wrong marker for crossing 15,298 after the source had made crossing 16,127, so the marker never
 went out and its checks compared the chip with a model that had seen nothing wrong. The fixed run places the marker
-on slot 2,000 of the first orbit of the next period ahead of the source, fails if that crossing went without it,
-and checks the specified response directly; a missing marker is added. It grows from 62,657 to 101,560 cycles.
-RTL copies that ignore wrong markers or missing markers fail it, and the old run passed the first. The patch of
+on slot 2,000 of the first orbit of the next period ahead of the source, fails if that crossing went without it, and
+checks the specified response directly; a missing marker is added. It grows from 62,657 to 101,560 cycles. RTL
+copies that ignore wrong markers or missing markers fail it, and the old run passed the first. The patch of
 metal-only change 1 carries the change alone and applies without offset.
 
 Runs at 10eff9f with these changes, one at a time, ``-j 6``:
@@ -60,17 +61,18 @@ Runs at 10eff9f with these changes, one at a time, ``-j 6``:
      - 455 s
 
 The partition's figures equal the record run of release 1.1.1, and the changed top's equal it on coverage and on
-every mutant verdict. The survivor in control logic at the top is the known SPI request synchronizer (Glauconite-LUMI
-verification, section Mutants). All runs of the top bench take 31 s together, of the changed top's 33 s. CI's
-quad-function, top-function, eco1-source and eco1-function steps passed with these changes.
+every mutant verdict. The survivor in control logic at the top is the known SPI request synchronizer
+(Glauconite-LUMI verification, section Mutants and coverage). All runs of the top bench take 31 s together, and
+those of the changed top 33 s. CI's quad-function, top-function, eco1-source and eco1-function steps passed with
+these changes.
 
 Partition: bit-25 mutant of the incrementer
 -------------------------------------------
 
 The preload run catches it, but extra benches do not count at a release. Software cannot write a histogram count
-(``HISTOGRAM`` is read-only), so the main bench would need 2^25 increments of one bin: at two cycles a crossing,
-67 million cycles. The main bench simulates 180,000 to 353,000 cycles a second, about 190 to 370 s for that run
-alone, and the partition alone with nothing checked 1.4 to 1.9 million, still 35 to 48 s against 40 s for all runs
+(``HISTOGRAM`` is read-only), so the main bench would need 2^25 increments of one bin: at two cycles a crossing, 67
+million cycles. The main bench simulates 180,000 to 353,000 cycles a second, about 190 to 370 s for that run alone,
+and the partition alone with nothing checked 1.4 to 1.9 million, still 35 to 48 s against 40 s for all runs
 together. It stays listed.
 
 Gate level
