@@ -535,6 +535,9 @@ the RTL.
      - ``make analysis-waves-quad``
      - none
 
+The clock trees take 2.15 mW of a partition (12.2%) and 4.75 mW of the top's own power (5.1% of the chip), and the
+pads 7.60 mW (8.2%), of which the bidirectional pads' 7.27 mW is mostly an artifact of the analysis.
+
 Partition registers held in at least 90% of their clock cycles: 2,314 of 2,877, 52% of sequential power and 36% of
 the clock power at their leaves. Of them, the 1,536 table flops are already behind gates, so gating the other 580
 saves at most 1.79 mW per partition (10.2%). At the top 2,262 of 4,250 flops are held, 77% of sequential power.
