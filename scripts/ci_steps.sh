@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the continuous-integration steps one after another, logs each under build/ci, and ends with a count.
+# Runs the continuous-integration steps, logs each under build/ci, and ends with a count.
 set -uo pipefail
 
 logs=build/ci
@@ -31,13 +31,27 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" && tail -1 "$0" | grep -q "SIGNOFF PARTIAL"' "$logs/$name.log" "$@"
 }
 
-signoff_step quad-function signoff/lumi_quad.toml --only lock,design,bench,coverage,mutants --out build/ci/so-quad-function
+# FUNCTION RUNS
+# The partition's and the top's function runs read the RTL and benches alone, so they run one after the other
+# beside the layout steps, at 6 cores next to the layout's 8, and report at the end.
+function_log=$logs/function.out
+function_counts=$logs/function.counts
+rm -f "$function_counts"
+(
+    signoff_step quad-function signoff/lumi_quad.toml --only lock,design,bench,coverage,mutants -j 6 \
+        --out build/ci/so-quad-function
+    signoff_step top-function signoff/lumi_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+        --out build/ci/so-top-function
+    echo "$passed $failed ${failures[*]:-}" > "$function_counts"
+) > "$function_log" 2>&1 &
+function_runs=$!
+
+# LAYOUT AND CHECKS
 step quad-place make place-quad
 step quad-equiv make equiv-quad
 signoff_step quad-early signoff/lumi_quad.toml --early build/lumi_quad/results/3_3_place_gp.def
 step quad-views make views-quad
 step top-place make place-top
-signoff_step top-function signoff/lumi_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so-top-function
 signoff_step top-early signoff/lumi_top.toml --early build/lumi_top/results/3_3_place_gp.def
 # Metal-only change 1: the patched copy's RTL and bench.
 step eco1-source make eco1-source
@@ -46,6 +60,18 @@ signoff_step eco1-function signoff/lumi_top_eco1.toml --only lock,design,bench -
 step eco-placed make ECO_STAGE=placement check-spares-quad check-spares-top check-revision-ties
 step check-bad-inputs make ECO_STAGE=placement test-checks test-checks-top test-project-checks test-fill-timing-check \
     test-spares-check test-revision-ties-check test-spare-coverage-top test-power-analysis
+
+# A function run that ends without its counts has failed as a whole.
+wait "$function_runs"
+cat "$function_log"
+if read -r function_passed function_failed function_failures < "$function_counts"; then
+    passed=$((passed + function_passed))
+    failed=$((failed + function_failed))
+    [ -n "$function_failures" ] && failures+=($function_failures)
+else
+    failed=$((failed + 1))
+    failures+=(function-runs)
+fi
 
 echo
 if [ "$failed" -gt 0 ]; then
