@@ -33,14 +33,15 @@ signoff_step() {
 
 # FUNCTION RUNS
 # The partition's and the top's function runs read the RTL and benches alone, so they run one after the other
-# beside the layout steps, at 6 cores next to the layout's 8, and report at the end.
+# beside the layout steps and report at the end. The partition's takes 6 cores next to the layout's 8; the top's
+# starts about when the layout steps end, and takes them all.
 function_log=$logs/function.out
 function_counts=$logs/function.counts
 rm -f "$function_counts"
 (
     signoff_step quad-function signoff/lumi_quad.toml --only lock,design,bench,coverage,mutants -j 6 \
         --out build/ci/so-quad-function
-    signoff_step top-function signoff/lumi_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+    signoff_step top-function signoff/lumi_top.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/so-top-function
     echo "$passed $failed ${failures[*]:-}" > "$function_counts"
 ) > "$function_log" 2>&1 &
