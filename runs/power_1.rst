@@ -541,6 +541,97 @@ pads 7.60 mW (8.2%), of which the bidirectional pads' 7.27 mW is mostly an artif
 Partition registers held in at least 90% of their clock cycles: 2,314 of 2,877, 52% of sequential power and 36% of
 the clock power at their leaves. Of them, the 1,536 table flops are already behind gates, so gating the other 580
 saves at most 1.79 mW per partition (10.2%). At the top 2,262 of 4,250 flops are held, 77% of sequential power.
+Per unit (``make analysis-activity-quad analysis-activity-top``; held means at least 90% of clock cycles; the
+saving is clock-pin energy of the held cycles and the leaf buffer's share, less one new gate per RTL register, and
+is an upper bound; spare flops and synchronizers are left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - held
+     - with an RTL enable
+     - behind a gate now
+     - saving (uW)
+   * - partition: lanes (four)
+     - 416
+     - 306
+     - 0
+     - 0
+     - 959
+   * - partition: histogram engines with their SRAM read registers
+     - 262
+     - 138
+     - 0
+     - 0
+     - 472
+   * - partition: phase dividers
+     - 224
+     - 75
+     - 0
+     - 0
+     - 201
+   * - partition: input registers, sum and control; clear
+     - 126
+     - 54
+     - 40
+     - 65
+     - 147
+   * - partition: bus
+     - 291
+     - 205
+     - 12
+     - 278
+     - 15
+   * - partition: phase correction tables
+     - 1,536
+     - 1,536
+     - 1,536
+     - 1,536
+     - 0
+   * - top: summary
+     - 349
+     - 344
+     - 224
+     - 0
+     - 1,119
+   * - top: SRAM output registers
+     - 464
+     - 464
+     - 0
+     - 0
+     - 1,713
+   * - top: bank logic
+     - 144
+     - 144
+     - 132
+     - 0
+     - 440
+   * - top: registers, sequence, window, clear
+     - 368
+     - 363
+     - 341
+     - 0
+     - 1,075
+   * - top: ADC receive with capture and FIFO
+     - 1,326
+     - 330
+     - 22
+     - 1,170
+     - 135
+   * - top: alignment
+     - 1,280
+     - 420
+     - 0
+     - 1,280
+     - 0
+   * - top: SPI target and master, interconnect
+     - 225
+     - 196
+     - 185
+     - 107
+     - -8
 
 SRAM accesses per crossing in the partition bench: 1.91 and 1.89 reads and 2.22 writes on each SRAM, against 2 and 2
 that the function needs; forwarding skips reads, and clears add 3,084 writes. At the top, 0.135 and 0.117 reads and
