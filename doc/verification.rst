@@ -263,7 +263,8 @@ partition's sign-off sets aside:
   chains in that mode, and sign-off holds ``scan_en`` low, so it sets the mutant aside without proof. That analysis
   took 6.0 s of its 12 s CPU limit in the record run of release 1.1.1 and 9.6 s in a function-only run at 10eff9f. In
   the release run of release 1.1.1, on a machine shared with CI, it was stopped undecided and the mutant counted as a
-  survivor.
+  survivor, and so again in ``make signoff`` at commit 8bf35f5, so the partition's count is 29 or 30 of 30 by
+  machine.
 
 Not tested
 ----------

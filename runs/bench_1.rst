@@ -83,8 +83,24 @@ Gate level
 8``: both 20 of 20 items passed (121 s and 138 s), every run of the bench on the synthesized and the final netlist
 from three random starts and from all ones.
 
+Whole sign-off
+--------------
+
+``make signoff`` ran from a clean checkout of commit 8bf35f5 at 8 threads, without ``--record``, in 6,744 s. It
+proved the rebuilt base top equal to release 1.1 (DEF c9784e5e..., database 152a46e2...), and every step passed:
+
+- ``lumi_quad``: ``SIGNOFF PASS``, 30 checks passed; setup slack 1.0239 ns, hold 0.0624 ns, 17.633 mW. Mutants 29 of
+  30 and 20 of 20 in control logic: the lost reset of ``u_bus.write_data`` survived again, its set-aside analysis
+  stopped at 12 s of CPU time without a verdict (``mutants/proofs/spread17.log``, last step at 8.81 s).
+- ``lumi_top-eco1``: ``SIGNOFF PASS``, 32 checks passed, with the new ``marker`` run in bench, gate level, coverage
+  and mutants; setup slack 1.5235 ns, hold 0.0871 ns, 92.406 mW. Mutants 30 of 30 and 19 of 20.
+- All 38 of the project's own checks in the run passed.
+
+The set-aside analysis of ``u_bus.write_data`` has now decided in 6.0 s, in 9.6 s and not within 12 s on the same
+RTL, so whether that mutant counts as caught depends on the machine. It changes no pin with ``scan_en`` low.
+
 Not run
 -------
 
-No whole sign-off ran on these benches, and the partition's gate level was not run again, since its bench is
-unchanged.
+No release run and no record run used these benches, so ``runs/signoff.csv`` still holds the figures of release
+1.1.1.
