@@ -426,6 +426,17 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - as top-eco1-final-1
      - ``release_4.rst``
+   * - signoff-main-1
+     - both
+     - 8bf35f5
+     - ``make signoff`` with the stronger top bench, no ``--record``: partition PASS, changed top PASS
+     - +1.024 (partition), +1.5235 (top)
+     - 0
+     - +0.0624 (partition), +0.0871 (top)
+     - -
+     - 0
+     - 325,761 and 459,842
+     - ``bench_1.rst``
    * - quad-sizing-trial-1
      - lumi_quad
      - 6347bfa on the 9da278f build
