@@ -65,6 +65,7 @@ proc reextract {nets label} {
 foreach lib $::env(HOLD_LIBS) {
     read_liberty $lib
 }
+source [file join [file dirname [info script]] legalize_changed.tcl]
 source $::env(HOLD_LAYERS)
 source $::env(HOLD_SET_RC)
 set ::clock_tree_built 1
@@ -162,17 +163,7 @@ foreach inst $added {
 set nets {}
 if {[llength $changed] > 0} {
     remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_changed $block $changed
     filler_placement $::env(HOLD_FILL_CELLS)
     foreach inst $changed {
         foreach iterm [$inst getITerms] {

@@ -88,6 +88,7 @@ foreach inst [$block getInsts] {
 
 # RECOVERY
 # Only sizes change: no buffer is added or removed and no logic is rebuilt.
+source [file join [file dirname [info script]] legalize_changed.tcl]
 source $::env(TRIAL_LAYERS)
 global_route -start_incremental
 repair_timing -recover_power $::env(TRIAL_PERCENT) -setup_margin $::env(TRIAL_SETUP_MARGIN) \
@@ -184,18 +185,7 @@ if {$::env(TRIAL_ROUTE) == 0} {
 }
 
 # LEGALIZATION
-# Every cell that kept its size is locked.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $block $changed
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
