@@ -174,7 +174,7 @@ any logic beyond one level of gating.
    * - ``smp_buffer``
      - 1
      - in
-     - histogram buffer of this crossing, valid with ``smp_valid``
+     - histogram buffer of this crossing while ``smp_valid`` is high, the top's active buffer in every other cycle
    * - ``smp_dp_clear``
      - 1
      - in
@@ -480,8 +480,14 @@ the old or the new value of each register, and which one is free.
 A histogram read is answered from the SRAM only when its buffer is the inactive one, no increment of that buffer is
 still in flight, and the buffer is not being cleared. Otherwise it is answered at once with ``SLVERR`` and data zero,
 does not touch the SRAM, and sets ``BLOCKED_READ``. The same answer is given while ``smp_dp_clear`` is high and during
-the clear that follows a reset. The inactive buffer is the one that is not ``smp_buffer`` of the latest crossing, and
-buffer 1 before the first crossing.
+the clear that follows a reset.
+
+The partition takes its active buffer from ``smp_buffer`` in every cycle, with or without a crossing, so it learns of
+a swap even when no crossing follows it. Count cycle 0 as the first cycle in which ``smp_buffer`` carries the new
+buffer. The partition's active buffer changes in cycle 2, and reads of the finished buffer are refused through cycle
+11 while its last increments may still be in flight. A histogram read of the finished buffer whose address is
+accepted in cycle 11 or later is answered from the SRAM, unless that buffer is being cleared. After ``rst_n`` and
+while ``smp_dp_clear`` is high, buffer 0 is active and buffer 1 inactive.
 
 Resets
 ------

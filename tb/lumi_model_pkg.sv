@@ -47,12 +47,13 @@ package lumi_model_pkg;
   localparam int QUAD_WINDOW_SIZE   = 'h4000;
 
   // REVISION
-  // A metal-only revision changes the low byte without an RTL change, so a run of such a chip gives it as
+  // The low byte is drawn in metal, so a run of another metal-only revision of the chip gives it as
   // +metal_revision=N.
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION  = 8'd2;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
 
   function automatic logic [7:0] metal_revision();
-    int unsigned value = 0;
+    int unsigned value = METAL_REVISION;
     void'($value$plusargs("metal_revision=%d", value));
     return 8'(value);
   endfunction
@@ -68,6 +69,7 @@ package lumi_model_pkg;
   localparam int FLAG_STALE_RELEASE = 3;
   localparam int FLAG_BUS_ERROR     = 4;
   localparam int FLAG_BLOCKED_READ  = 5;
+  localparam int FLAG_FIFO_ERROR    = 6;
 
   // CONTROL VALUES AND STATUS BITS
   localparam logic [31:0] CONTROL_DP_RESET   = 32'h1;
@@ -363,7 +365,7 @@ package lumi_model_pkg;
     bit          dp_reset;
     bit          link_reset;
     bit          run;
-    logic [5:0]  flags;
+    logic [6:0]  flags;
     logic [5:0]  irq_enable;
     int unsigned bunch_offset;
     int unsigned period_orbits;
@@ -473,7 +475,7 @@ package lumi_model_pkg;
     endfunction
 
     function bit irq();
-      return |(flags & irq_enable);
+      return |(flags[5:0] & irq_enable);
     endfunction
 
     function void cycle();
@@ -510,6 +512,7 @@ package lumi_model_pkg;
     // FIFO overflow or underflow
     function void link_fault();
       link_error();
+      flags[FLAG_FIFO_ERROR] = 1;
     endfunction
 
     // Period numbers run from 1 to 65,535 and start again at 1
@@ -655,7 +658,7 @@ package lumi_model_pkg;
           return RESP_OKAY;
         end
         FLAGS: begin
-          flags &= ~data[5:0];
+          flags &= ~data[6:0];
           return RESP_OKAY;
         end
         IRQ_ENABLE: begin

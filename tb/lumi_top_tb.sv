@@ -16,10 +16,14 @@ module lumi_top_tb;
   localparam int  RELEASE_GUARD  = 10;         // crossings written this soon after a link reset ends are not modelled
   localparam int  MAX_SLOTS      = 160;
   localparam int  MAX_BURST      = 16;
+  localparam real PAUSE_NS       = 60.0;       // adc_clk pause that underflows the FIFO
 
   // STATUS bits that the model times exactly; the others are checked where they cannot be changing
   localparam logic [31:0] STATUS_STABLE = 32'h0000_0043;
   localparam logic [31:0] CLEAR_BITS    = (1 << STATUS_CLEAR_BUSY) | (1 << STATUS_CLEAN);
+
+  // FLAGS bits that a FIFO overflow or underflow sets
+  localparam logic [31:0] FAULT_FLAGS   = (1 << FLAG_FIFO_ERROR) | (1 << FLAG_LINK_ERROR);
 
   localparam int EVENT_WRITE = 0;
   localparam int EVENT_READ  = 1;
@@ -167,6 +171,7 @@ module lumi_top_tb;
   real          adc_fast_ns = 0.0;
   int           adc_run_length = 0;                // runs of this many crossings 2 and 3 cycles apart
   longint       adc_stop_index = -1;               // adc_clk stays low after the falling edge of this crossing
+  longint       adc_pause_index = -1;              // crossing after which adc_clk pauses for PAUSE_NS
   bit           adc_stopped = 0;
 
   function automatic logic [7:0] encode_charge(int charge);
@@ -642,6 +647,8 @@ module lumi_top_tb;
       #(settle_delay(1.0, 5.0, source_random));
       adc_level = adc_rise_pins(codes);
       adc_orbit = orbit_bits[1];
+      if (crossing_codes.size() - 1 == adc_pause_index)
+        adc_extra_delay = PAUSE_NS;
       if (adc_extra_delay > 0.0)
         adc_gap_index = crossing_codes.size() - 1;
       edge_time += half + adc_extra_delay;
@@ -897,6 +904,13 @@ module lumi_top_tb;
   always @(posedge irq)
     irq_rise_cycle = core_cycle;
 
+  // irq must not rise while this is set
+  bit irq_quiet = 0;
+
+  always @(posedge irq)
+    if (irq_quiet)
+      fail("irq rose from FIFO_ERROR, which has no enable");
+
   always @(negedge adc_clk)
     last_fall_time = $realtime;
 
@@ -1142,7 +1156,7 @@ module lumi_top_tb;
     // SEQUENCE HELPERS
     // Start a frame so that the bus access of the given bit lands the given cycles after crossing index is
     // popped: bit 63 is the word of a one-word write, bit 31 the first word of a read
-    task wait_frame_for(longint index, int cycles_after, int bit_index = 63);
+    task wait_frame_for(longint index, real cycles_after, int bit_index = 63);
       real frame_ns = CS_LEAD_NS + 10.0 + real'(bit_index) * 2.0 * SCK_HALF_NS + AXI_LATENCY * period_ns;
       real target = crossing_time(index) + (POP_LATENCY + cycles_after) * period_ns - frame_ns;
       wait_until_time(target);
@@ -1276,6 +1290,72 @@ module lumi_top_tb;
       check_register(STATUS, "STATUS after the release", STATUS_STABLE);
     endtask
 
+    // FIFO_ERROR AGAINST A CLEARING WRITE
+    // A pause of adc_clk underflows the FIFO, which sets LINK_ERROR and FIFO_ERROR in the same cycle. A write that
+    // clears both is stepped by half a cycle through the cycles around the fault, so that some step meets it in its
+    // own cycle, where both must stay set. Every step must therefore read both flags alike. A write takes effect only
+    // at a clk_axi edge, every second core cycle, while the fault moves by half a core cycle from one crossing to the
+    // next, so the pause follows each crossing of four in turn at every write time. The chip holds DP_RESET and
+    // nothing else sets a flag, so with every enable but LINK_ERROR's irq must stay low.
+    task fifo_error_sweep();
+      localparam int STEPS = 24;
+      logic [31:0] value;
+      int          kept = 0;
+      string       outcomes = "";
+      clear_flags(32'h7F);
+      write_register(IRQ_ENABLE, ~(32'h1 << FLAG_LINK_ERROR));
+      read_register(IRQ_ENABLE, value, '1, "IRQ_ENABLE after a write of all but LINK_ERROR");
+      expect_value("IRQ_ENABLE after a write of all but LINK_ERROR", value, 32'h3B);
+      wait_cycles(4);
+      if (irq !== 1'b0)
+        fail("irq high with FLAGS clear");
+      irq_quiet = 1;
+
+      for (int step = 0; step < STEPS; step++) begin
+        longint pause = crossing_codes.size() + 320;
+        longint landing;
+        pause += (step - pause % 4 + 4) % 4;
+        adc_pause_index = pause;
+        wait_frame_for(pause, -7.5 + 0.5 * (step / 4));
+        write_register(FLAGS, FAULT_FLAGS);
+        wait_crossing(pause);
+        schedule_fault(crossing_cycle[pause] + POP_LATENCY + 4, SPREAD);
+        landing = spi_word_cycle[0] + AXI_LATENCY - crossing_cycle[pause] - POP_LATENCY;
+        read_register(FLAGS, value, '1, "FLAGS after a clearing write near a FIFO underflow");
+        checks++;
+        if ($isunknown(value & FAULT_FLAGS) || value[FLAG_FIFO_ERROR] != value[FLAG_LINK_ERROR])
+          fail($sformatf("FLAGS %h after a clearing write %0d cycles after the pop before a pause: %s", value, landing,
+                         "LINK_ERROR and FIFO_ERROR differ"));
+        if (value[FLAG_FIFO_ERROR] === 1'b1)
+          kept++;
+        outcomes = {outcomes, $sformatf(" %0d:%0d", landing, value[FLAG_FIFO_ERROR])};
+      end
+      adc_pause_index = -1;
+      $display("link: FIFO_ERROR after clearing writes, by cycle after the pop before the pause:%s", outcomes);
+      if (kept == 0 || kept == STEPS)
+        fail($sformatf("bench: %0d of %0d clearing writes left FIFO_ERROR set, the steps missed the fault", kept,
+                       STEPS));
+
+      // FIFO_ERROR alone, with every enable bit written
+      adc_pause_index = crossing_codes.size() + 20;
+      wait_crossing(adc_pause_index);
+      schedule_fault(crossing_cycle[adc_pause_index] + POP_LATENCY + 4, SPREAD);
+      wait_cycles(40);
+      adc_pause_index = -1;
+      read_register(FLAGS, value, '1, "FLAGS after a FIFO underflow");
+      expect_value("LINK_ERROR and FIFO_ERROR after a FIFO underflow", value, FAULT_FLAGS);
+      clear_flags(1 << FLAG_LINK_ERROR);
+      write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
+      read_register(IRQ_ENABLE, value, '1, "IRQ_ENABLE after a write of ones");
+      expect_value("IRQ_ENABLE after a write of ones", value, 32'h3F);
+      wait_cycles(8);
+      read_register(FLAGS, value, '1, "FLAGS with FIFO_ERROR alone");
+      expect_value("FIFO_ERROR alone", value, 1 << FLAG_FIFO_ERROR);
+      irq_quiet = 0;
+      write_register(FLAGS, 1 << FLAG_FIFO_ERROR);
+      write_register(IRQ_ENABLE, irq_mask);
+    endtask
+
     // LINK RESETS
     // One reset cuts an accumulating orbit, the others fall in the same period while nothing accumulates, one of
     // them with the next marker still in the FIFO. The periods after them must be exact. Periods of 4 orbits
@@ -1286,9 +1366,12 @@ module lumi_top_tb;
       longint reset_index;
       longint marker;
       int     step = 0;
-      watchdog_cycles = 130000;
+      logic [31:0] value;
+      watchdog_cycles = 180000;
       irq_mask = 1 << FLAG_PERIOD_READY;
-      start_chip(ORBITS, 0);
+      start_chip(ORBITS, 0, 1, 0);
+      fifo_error_sweep();
+      run_chip();
 
       reset_index = lock_index + 900 + host_random.range(0, 7);
       link_reset_near(reset_index, "accumulating");
@@ -1301,6 +1384,8 @@ module lumi_top_tb;
           step++;
         end
       end
+      read_register(FLAGS, value, '1, "FLAGS after link resets");
+      expect_value("LINK_ERROR without FIFO_ERROR after link resets", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
 
       // Two FIFO overflows, each of 30 crossings 12 ns apart, which fill the FIFO about halfway through. The
       // second must be seen as well as the first. The data still meet the capture window at this rate, so no
@@ -1312,8 +1397,20 @@ module lumi_top_tb;
         schedule_fault(crossing_cycle[crossing_codes.size() - 12] + POP_LATENCY, 2 * SPREAD);
         wait_cycles(40);
         check_register(STATUS, "LOCKED cleared by a FIFO overflow", STATUS_STABLE);
-        check_register(FLAGS, "LINK_ERROR after a FIFO overflow");
-        clear_flags(1 << FLAG_LINK_ERROR);
+        read_register(FLAGS, value, '1, "LINK_ERROR and FIFO_ERROR after a FIFO overflow");
+        expect_value("LINK_ERROR and FIFO_ERROR after a FIFO overflow", value, FAULT_FLAGS, FAULT_FLAGS);
+
+        // FIFO_ERROR is kept by a write of every other bit and cleared by a write of its own
+        if (i == 0) begin
+          clear_flags(~(32'h1 << FLAG_FIFO_ERROR));
+          read_register(FLAGS, value, '1, "FIFO_ERROR after a write of 0 to it");
+          expect_value("FIFO_ERROR kept by a write of 0 to it", value, 1 << FLAG_FIFO_ERROR, '1);
+          clear_flags(1 << FLAG_FIFO_ERROR);
+          read_register(FLAGS, value, '1, "FIFO_ERROR after a write of 1 to it");
+          expect_value("FIFO_ERROR cleared by a write of 1 to it", value, 0, '1);
+        end else begin
+          clear_flags(FAULT_FLAGS);
+        end
       end
 
       // the period with the resets
@@ -1503,6 +1600,7 @@ module lumi_top_tb;
       clear_flags(1 << FLAG_BUS_ERROR);
       read_register(REVISION, value, '1, "REVISION");
       expect_value("REVISION", value, revision_value());
+      $display("FIGURE revision %0d", value);
       check_register(FLAGS, "no BUS_ERROR after a read of REVISION");
       write_register(REVISION, 32'hFFFF_FFFF);
       check_register(FLAGS, "BUS_ERROR after a write of ones to REVISION");
@@ -1773,7 +1871,7 @@ module lumi_top_tb;
       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a wrong marker");
       expect_value("LOCKED and ACCUMULATING after a wrong marker", value, 0, LOCK_BITS);
       read_register(FLAGS, value, '1, "LINK_ERROR after a wrong marker");
-      expect_value("LINK_ERROR after a wrong marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
+      expect_value("LINK_ERROR without FIFO_ERROR after a wrong marker", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
       adc_run_length = 0;
 
       // locked again at the next marker, but the open period accumulates nothing more
@@ -1821,7 +1919,7 @@ module lumi_top_tb;
       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a missing marker");
       expect_value("LOCKED and ACCUMULATING after a missing marker", value, 0, LOCK_BITS);
       read_register(FLAGS, value, '1, "LINK_ERROR after a missing marker");
-      expect_value("LINK_ERROR after a missing marker", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
+      expect_value("LINK_ERROR without FIFO_ERROR after a missing marker", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
       wait_crossing(missing + BUNCHES + 40);
       read_register(STATUS, value, STATUS_STABLE, "STATUS after the lock that follows a missing marker");
       expect_value("LOCKED after a missing marker", value, 1 << STATUS_LOCKED, 1 << STATUS_LOCKED);
@@ -1833,7 +1931,7 @@ module lumi_top_tb;
       read_register(STATUS, value, STATUS_STABLE, "LOCKED cleared by a framing error");
       expect_value("LOCKED and ACCUMULATING after a framing error", value, 0, LOCK_BITS);
       read_register(FLAGS, value, '1, "LINK_ERROR after a framing error");
-      expect_value("LINK_ERROR after a framing error", value, 1 << FLAG_LINK_ERROR, 1 << FLAG_LINK_ERROR);
+      expect_value("LINK_ERROR without FIFO_ERROR after a framing error", value, 1 << FLAG_LINK_ERROR, FAULT_FLAGS);
     endtask
 
     // RESETS IN MID-TRAFFIC, AT THEIR SHORTEST, ALONE AND TOGETHER
@@ -1892,6 +1990,8 @@ module lumi_top_tb;
 
       // everything comes back; a FIFO underflow then stops accumulation at once
       start_chip(2, 0, 0);
+      read_register(FLAGS, value, '1, "FLAGS before a FIFO underflow");
+      expect_value("FIFO_ERROR before a FIFO underflow", value, 0, 1 << FLAG_FIFO_ERROR);
       wait_crossing(lock_index + 1700);
       gap = adc_gap_index;
       adc_extra_delay = 60.0;
@@ -1899,11 +1999,18 @@ module lumi_top_tb;
       schedule_fault(crossing_cycle[adc_gap_index] + POP_LATENCY + 4, SPREAD);
       wait_cycles(40);
       check_register(STATUS, "LOCKED cleared by a FIFO underflow", STATUS_STABLE);
+      read_register(FLAGS, value, '1, "FLAGS after a FIFO underflow");
+      expect_value("LINK_ERROR and FIFO_ERROR after a FIFO underflow", value, FAULT_FLAGS, FAULT_FLAGS);
       wait_period("PERIOD_READY after the resets");
       check_register(FLAGS, "FLAGS of the period after the resets");
       check_register(PERIOD_INFO, "PERIOD_INFO of the period after the resets");
       read_bunches(chip_bunch(adc_gap_index, lock_index) - 6, 12, "bunches around the underflow");
       read_histograms(0, "period after the resets", 0, 2);
+
+      // rst_n clears FIFO_ERROR
+      pulse_reset(100.0);
+      read_register(FLAGS, value, '1, "FLAGS after rst_n with FIFO_ERROR set");
+      expect_value("FLAGS after rst_n with FIFO_ERROR set", value, 0);
     endtask
 
     // PHASE TABLES

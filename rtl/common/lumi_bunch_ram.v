@@ -10,11 +10,13 @@ module lumi_bunch_ram (
 
     wire [63:0] dout;
 
+    // Each access is started by the macro enable alone. The read enable is the inverse of the write enable, so
+    // that the access condition of the macro's power model equals its macro enable.
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_sram (
         .A_CLK       (clk),
         .A_MEN       (enable),
         .A_WEN       (write),
-        .A_REN       (enable & ~write),
+        .A_REN       (~write),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

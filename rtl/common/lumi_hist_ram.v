@@ -16,11 +16,13 @@ module lumi_hist_ram (
     wire [31:0] a_dout;
     wire [31:0] b_dout_unused;
 
+    // Each access is started by the macro enable alone. Port A's read enable and port B's write enable are tied
+    // high, so that the access condition of the macro's power model equals its macro enable.
     RM_IHPSG13_2P_1024x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
         .A_MEN       (a_read),
         .A_WEN       (1'b0),
-        .A_REN       (a_read),
+        .A_REN       (1'b1),
         .A_ADDR      (a_addr),
         .A_DIN       (32'd0),
         .A_DLY       (1'b1),
@@ -36,7 +38,7 @@ module lumi_hist_ram (
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
         .B_MEN       (b_write),
-        .B_WEN       (b_write),
+        .B_WEN       (1'b1),
         .B_REN       (1'b0),
         .B_ADDR      (b_addr),
         .B_DIN       (b_data),

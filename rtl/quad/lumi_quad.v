@@ -51,8 +51,10 @@ module lumi_quad #(
     localparam SHARED_LANES = (LANES < 4);
     localparam SUMMARY_LATENCY = SHARED_LANES ? 8 : 7;
 
-    // Cycles from the input register to the last increment write of a crossing, with margin.
-    localparam [3:0] FLIGHT_CYCLES = 4'd9;
+    // Cycles from the input register to the last increment write of a crossing, with margin. The count starts
+    // when the swap notice reaches the active buffer, which can be one cycle after the last crossing of the old
+    // buffer left the input register.
+    localparam [3:0] FLIGHT_CYCLES = 4'd10;
 
     // Channels whose stage E result comes one cycle after the others.
     localparam [3:0] SECOND_SLOT = (LANES == 4) ? 4'b0000 : (LANES == 3) ? 4'b1000 : 4'b1010;
@@ -67,6 +69,7 @@ module lumi_quad #(
     reg [31:0] code;
     reg [31:0] next_code;
     reg        buffer_in;
+    reg        buffer_notice;
     wire       crossing_clk;
 
     always @(posedge clk_core or negedge rst_n) begin
@@ -75,9 +78,11 @@ module lumi_quad #(
             dp_clear <= 1'b0;
             clear_start <= 1'b0;
             clear_start_buffer <= 1'b0;
+            buffer_notice <= 1'b0;
         end else begin
             valid_in <= smp_valid & ~smp_dp_clear;
             dp_clear <= smp_dp_clear;
+            buffer_notice <= smp_buffer & ~smp_dp_clear;
             clear_start <= smp_clear_start;
             clear_start_buffer <= smp_clear_buffer;
         end
@@ -105,8 +110,9 @@ module lumi_quad #(
     end
 
     // ACTIVE BUFFER
-    // After a swap the old buffer still has increments in flight, so its reads are refused until the count
-    // runs out.
+    // smp_buffer carries the top's active buffer in every cycle, that of the crossing when smp_valid is high, so
+    // the swap notice comes whether or not a crossing follows the swap. After a swap the old buffer still has
+    // increments in flight, so its reads are refused until the count runs out.
     reg       active_buffer;
     reg [3:0] flight_count;
 
@@ -118,10 +124,8 @@ module lumi_quad #(
             active_buffer <= 1'b0;
             flight_count <= 4'd0;
         end else begin
-            if (valid_in) begin
-                active_buffer <= buffer_in;
-            end
-            if (valid_in && (buffer_in != active_buffer)) begin
+            active_buffer <= buffer_notice;
+            if (buffer_notice != active_buffer) begin
                 flight_count <= FLIGHT_CYCLES;
             end else if (flight_count != 4'd0) begin
                 flight_count <= flight_count - 4'd1;

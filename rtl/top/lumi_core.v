@@ -174,7 +174,8 @@ module lumi_core (
         .info_orbits     (info_orbits),
         .info_link_error (info_link_error),
         .bunch           (bunch),
-        .flag_set        ({blocked_read, bus_error && axi_phase, stale_release, link_error, overrun, period_ready}),
+        .flag_set        ({link_fault, blocked_read, bus_error && axi_phase, stale_release, link_error, overrun,
+                          period_ready}),
         .irq             (irq)
     );
 

@@ -192,7 +192,9 @@ module lumi_core_sequence (
     end
 
     // STAGING
-    // Crossing m goes out at pop m+1, when its next codes exist, and is dropped if a link error comes first.
+    // Crossing m goes out at pop m+1, when its next codes exist, and is dropped if a link error comes first. In
+    // every cycle without a crossing smp_buffer carries the active buffer, so that the partitions learn of a swap
+    // whether or not a crossing follows it.
     wire        staged_next = pop && !link_error && (locked || acquire) && (period_begin || accumulate);
 
     always @(posedge clk or negedge rst_n) begin
@@ -212,9 +214,13 @@ module lumi_core_sequence (
             smp_buffer <= 1'b0;
         end else begin
             smp_valid <= pop && staged_valid && !link_error;
+            if (pop && staged_valid && !link_error) begin
+                smp_buffer <= staged_buffer;
+            end else begin
+                smp_buffer <= active_buffer;
+            end
             if (pop) begin
                 smp_bunch <= staged_bunch;
-                smp_buffer <= staged_buffer;
                 staged_valid <= staged_next;
                 staged_bunch <= acquire ? bunch_offset : bunch_step;
                 staged_buffer <= period_end ? !active_buffer : active_buffer;
