@@ -221,8 +221,6 @@ include $(LUMI_ROOT)/scripts/flat.mk
 include $(LUMI_ROOT)/scripts/signoff.mk
 include $(LUMI_ROOT)/scripts/handoff.mk
 include $(LUMI_ROOT)/scripts/metal_trial.mk
-include $(LUMI_ROOT)/scripts/eco1.mk
-include $(LUMI_ROOT)/scripts/eco1_checks.mk
 include $(LUMI_ROOT)/scripts/fill_timing_top.mk
 include $(LUMI_ROOT)/scripts/power_analysis.mk
 include $(LUMI_ROOT)/scripts/activity_analysis.mk

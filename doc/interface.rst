@@ -310,7 +310,7 @@ Top registers
      - W1C
      - 0
      - bit 0 ``PERIOD_READY``, bit 1 ``OVERRUN``, bit 2 ``LINK_ERROR``, bit 3 ``STALE_RELEASE``, bit 4 ``BUS_ERROR``,
-       bit 5 ``BLOCKED_READ``, bit 6 ``FIFO_ERROR`` (from metal revision 1)
+       bit 5 ``BLOCKED_READ``, bit 6 ``FIFO_ERROR``
    * - ``0x10``
      - ``IRQ_ENABLE``
      - RW
@@ -365,8 +365,9 @@ Top registers
    * - ``0x38``
      - ``REVISION``
      - RO
-     - ``0x00000101``
-     - bits 15:8 base revision (1), bits 7:0 metal revision (1 in this release, 0 in release 1.1)
+     - ``0x00000200``
+     - bits 15:8 base revision (2), bits 7:0 metal revision (0). Release 1.1 read ``0x00000100`` and release 1.1.1
+       ``0x00000101``.
 
 A write with a strobe other than ``4'b1111`` is answered with ``SLVERR`` and has no effect, and so is a read of
 ``RELEASE``. Writes to ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` take effect only while ``DP_RESET`` is set. At other times they are
@@ -380,7 +381,8 @@ overflow or underflow. The same fault sets ``LINK_ERROR`` in the same cycle, and
 interrupt, so ``FIFO_ERROR`` has no enable of its own. ``LINK_RESET``, marker errors and framing errors set
 ``LINK_ERROR`` but not ``FIFO_ERROR``. The host can then tell a board or clock fault from a configuration fault: an
 overflow or underflow means that ``adc_clk`` and ``clk_core`` have left their ratio of 2.5 or that the forwarded
-clock has stopped, while a marker error points to a wrong ``BUNCH_OFFSET`` or alignment. Release 1.1 reads bit 6 as 0.
+clock has stopped, while a marker error points to a wrong ``BUNCH_OFFSET`` or alignment. Release 1.1 reads bit 6 as 0. Release 1.1.1
+added the flag by a metal-only change, and revision 2 carries it in its RTL.
 
 The metal revision in ``REVISION`` is drawn in metal (specification, section ECO resources), so that a metal-only
 revision of the chip raises it while the base revision stays. Offset ``0x3C`` holds no register and is answered like any other unmapped offset.
@@ -551,7 +553,9 @@ A period is ``PERIOD_ORBITS`` orbits counted while ``LOCKED`` is set. At its end
 takes the number of the finished period (the first period is 1), ``PERIOD_INFO`` takes its orbit count and link error
 bit, and ``PERIOD_READY`` is set. The host then reads the inactive buffers and writes ``RELEASE`` with the
 ``PERIOD_NUMBER``. ``PERIOD_READY``, ``PERIOD_NUMBER`` and ``PERIOD_INFO`` change together at the swap. Increments
-of the finished period can still be in flight then, for up to about 32 cycles. A read of the per-bunch window waits
+of the finished period can still be in flight then, for up to about 32 cycles, whether or not a crossing follows the
+swap. The partitions learn of the swap from ``smp_buffer`` in the cycle after it, and answer histogram reads of the
+finished buffer that they accept 12 or more cycles after it. A read of the per-bunch window waits
 until none is left in its buffer, and a histogram read is refused with ``SLVERR`` while one is left (section Partition
 registers). Period numbers count from 1 to 65,535 and then start again at 1. A ``RELEASE`` of 0, or one while no
 period is held, is stale.

@@ -109,6 +109,13 @@ A period lasts ``PERIOD_ORBITS`` orbits counted while locked. The buffer select 
 crossing through both pipelines, so increments in flight at a swap land in the buffer of their own crossing. Swap,
 release, clears and overrun are given in the interface, section Periods and buffers.
 
+Between crossings ``smp_buffer`` carries the top's active buffer, and a partition takes its active buffer from it in
+every cycle. A partition therefore learns of a swap within 2 cycles even when no crossing follows it, as after a
+link error at the orbit start that ends a period, and answers histogram reads of the finished buffer that it accepts
+11 or more cycles after ``smp_buffer`` changes (interface, section Partition registers). Release 1.1.1 took the active buffer from valid
+crossings alone: after such a link error the finished buffer stayed active, its reads were refused for the whole
+next period, and the forced clear at the next swap erased it unread.
+
 Readout
 ~~~~~~~
 
@@ -725,14 +732,17 @@ A change on this base is made as follows:
 Metal-only change 1
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1.1 adds ``FLAGS.FIFO_ERROR`` (interface, section Top registers) and raises the metal revision to 1. We
+Release 1.1.1 added ``FLAGS.FIFO_ERROR`` (interface, section Top registers) and raised the metal revision to 1. We
 need the flag because ``LINK_ERROR`` has six causes that call for different actions. A FIFO overflow or underflow
 means that the ADC clock and the core clock have left their ratio of 2.5 or that the forwarded clock stopped, which
 is a board or clock fault. A marker error means a wrong ``BUNCH_OFFSET`` or alignment, which is a configuration fault.
 Release 1.1 can't tell them apart.
 
-The change is ``flow/lumi_top/eco1.tcl`` on the routed top of release 1.1, which make rebuilds and proves equal to
-the release's hand-off digests first. The RTL, model and bench change is ``eco/1_fifo_error.patch``.
+The change was a script on the routed top of release 1.1, which make rebuilt and proved equal to the release's
+hand-off digests first, with the RTL, model and bench change as a patch. Revision 2 carries the change in its RTL,
+so the script, the patch and the changed top's configuration are no longer part of the build. They stay at release
+1.1.1's commit, which rebuilds that release (README, section Releases). The rest of this section describes the
+change as it was made.
 
 - Logic. The flag's next state is ``link_fault | (flag & ~(commit & wdata[6]))``, where ``commit`` is the existing
   net that clears the other flags (a committed write to ``FLAGS``). A ``nand2`` gives the inner term, an ``a21oi``
@@ -760,6 +770,40 @@ the release's hand-off digests first. The RTL, model and bench change is ``eco/1
 - Fill. The database fill of Metal1 to Metal3 is taken out and drawn again with the rules of these three layers,
   which moves it only around the new wires. The GDS fill draws Metal1 and Metal2 again and keeps the base's Activ,
   GatPoly and Metal5 fill.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 is a new set of base layers with the function of release 1.1.1 and two faults of it fixed. Both levels
+are laid out again with the floorplans, grids, clock trunk, spare placement and flow of release 1.1.
+
+- ``FIFO_ERROR`` is in the top's RTL (``lumi_core_regs``), with the same behaviour at the pins as the metal change.
+  ``REVISION`` reads ``0x00000200``: base revision 2 from the RTL and metal revision 0, with all eight tie pairs back
+  at their ``tielo`` cells. Every spare cluster of both levels is unused again.
+- The partition learns of a swap from ``smp_buffer`` between crossings (section Periods).
+- Each SRAM access is started by the macro enable alone. The two-port histogram SRAMs have port A's read enable and
+  port B's write enable tied high, and the per-bunch SRAMs take their read enable as the inverse of their write
+  enable. The macro ignores both enables while its macro enable is low, so the function is unchanged. The access
+  condition of the SRAMs' power model is then the macro enable itself, and power analysis counts each access once.
+  With the enables driven alongside the macro enable, it took the two enables as independent and counted the product
+  of their duties, which gave 8.82 mW for a partition's two SRAMs against 13.64 mW counted from the accesses.
+
+Power
+-----
+
+Power is quoted for the operation case, on which both levels' workload runs are built:
+
+- a crossing every 2.5 cycles on average (2 and 3 cycles apart in turn), with no dead time;
+- pedestal-level codes in most channel samples, so that 76% to 92% of a channel's increments land in the channel's
+  previous bin;
+- about one hit per crossing over the 16 channels;
+- a fixed ``HIST_SHIFT`` (7 in quadrants 1 and 3, 8 in quadrants 0 and 2);
+- partition inputs held between crossings as the top's alignment registers hold them.
+
+Power is taken over the workload run's steady window, after configuration and the first clear and before read-out,
+at both levels. The top adds each partition at its own run's figure over that window. The chip figure is quoted with
+the correction for the bidirectional ADC pads beside it, since power analysis counts the pads of ``adc_ch02`` and
+``adc_ch03`` as driving their pins, which they do only in shift mode.
 
 Cell counts
 -----------

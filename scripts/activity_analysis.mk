@@ -1,6 +1,6 @@
 # POWER ACTIVITY ANALYSIS
 # Reads the sign-off runs, final netlists and parasitics of a build (ANALYSIS_BUILD, which these targets only read)
-# and writes every result under ANALYSIS_OUT. The partition's and the changed top's workload runs are repeated on
+# and writes every result under ANALYSIS_OUT. The partition's and the top's workload runs are repeated on
 # the RTL with a value change dump, for the toggles that the sign-off activity averages away.
 ANALYSIS_BUILD ?= $(BUILD)
 ANALYSIS_OUT ?= $(BUILD)/analysis
@@ -38,12 +38,12 @@ analysis-activity-quad:
 	$(ACTIVITY_REPORT) $(QUAD_ACTIVITY_ARGS) --toggle-scale $(ANALYSIS_TOGGLE_SCALE) \
 	    --registers $(ANALYSIS_OUT)/quad_registers.tsv --out $(ANALYSIS_OUT)/activity_quad.txt
 
-# CHANGED TOP
+# TOP
 # The pedestal and noise ranges are those the top's testbench draws for each channel.
 TOP_SRAM_CELL = RM_IHPSG13_1P_1024x64_c2_bm_bist
-TOP_ACTIVITY_ARGS = --level lumi_top-eco1 --activity $(ANALYSIS_SIGNOFF)/lumi_top_eco1/activity/activity.tcl \
-    --instances $(ANALYSIS_SIGNOFF)/lumi_top_eco1/power/instances.tsv \
-    --report $(ANALYSIS_SIGNOFF)/lumi_top_eco1/report.json --netlist $(ANALYSIS_BUILD)/eco1/results/6_final.v \
+TOP_ACTIVITY_ARGS = --level lumi_top --activity $(ANALYSIS_SIGNOFF)/lumi_top/activity/activity.tcl \
+    --instances $(ANALYSIS_SIGNOFF)/lumi_top/power/instances.tsv \
+    --report $(ANALYSIS_SIGNOFF)/lumi_top/report.json --netlist $(ANALYSIS_BUILD)/lumi_top/results/6_final.v \
     --liberty $(ANALYSIS_LIBERTY) --sram-liberty $(ANALYSIS_SRAM_LIB)/$(TOP_SRAM_CELL)_typ_1p20V_25C.lib \
     --clock clk_core --clock adc_clk --clock spi_sck --valid u_quad0.smp_valid --data-pins 'adc_ch*' \
     --data-clock adc_clk --sram-need $(TOP_SRAM_CELL):A:0.125:0.125 \
@@ -56,15 +56,16 @@ analysis-activity-top:
 	    --out $(ANALYSIS_OUT)/activity_top.txt
 
 # WORKLOAD RUNS ON THE RTL
-# Each run must pass and repeat the figures that sign-off's run of the same plusargs printed on the final netlist.
+# Each run takes the plusargs of the design description's workload run, and must pass and repeat the figures that
+# sign-off's run of the same plusargs printed on the final netlist.
 ANALYSIS_SIM = $(ANALYSIS_OUT)/sim
 QUAD_WAVES_BENCH = $(addprefix $(LUMI_ROOT)/tb/,lumi_model_pkg.sv lumi_quad_tb.sv)
-TOP_WAVES_RTL = $(patsubst $(LUMI_ROOT)/%,$(ECO1_SRC)/%,$(CHECK_RTL))
-TOP_WAVES_BENCH = $(addprefix $(ECO1_SRC)/tb/,lumi_model_pkg.sv lumi_top_tb.sv)
+TOP_WAVES_BENCH = $(addprefix $(LUMI_ROOT)/tb/,lumi_model_pkg.sv lumi_top_tb.sv)
+workload_plusargs = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["plusargs"][0])' $(1))
 
-# $(1) name, $(2) file list, $(3) testbench top, $(4) sign-off folder of the level
+# $(1) name, $(2) file list, $(3) testbench top, $(4) sign-off folder of the level, $(5) design description
 define waves_run
-	$(call SIM_CHECK,$(2),$(3),1) $(call SIM_WAVES,$(ANALYSIS_SIM)/$(1).vcd) +test=workload +seed=1 \
+	$(call SIM_CHECK,$(2),$(3),1) $(call SIM_WAVES,$(ANALYSIS_SIM)/$(1).vcd) $(call workload_plusargs,$(5)) \
 	    > $(ANALYSIS_SIM)/$(1).log 2>&1 || { tail -20 $(ANALYSIS_SIM)/$(1).log; exit 1; }
 	grep -q '^BENCH PASS' $(ANALYSIS_SIM)/$(1).log
 	diff <(grep '^FIGURE' $(ANALYSIS_SIM)/$(1).log) <(grep '^FIGURE' $(4)/activity/run.log)
@@ -73,16 +74,16 @@ endef
 .PHONY: analysis-waves-quad
 analysis-waves-quad: analysis-activity-quad
 	$(call write_sim_list,$(ANALYSIS_SIM)/quad.f,$(QUAD_RTL),$(QUAD_WAVES_BENCH))
-	$(call waves_run,quad,$(ANALYSIS_SIM)/quad.f,lumi_quad_tb,$(ANALYSIS_SIGNOFF)/lumi_quad)
+	$(call waves_run,quad,$(ANALYSIS_SIM)/quad.f,lumi_quad_tb,$(ANALYSIS_SIGNOFF)/lumi_quad,$(LUMI_ROOT)/designs/lumi_quad.json)
 	$(WAVEFORM_TOGGLES) --vcd $(ANALYSIS_SIM)/quad.vcd --registers $(ANALYSIS_OUT)/quad_registers.tsv \
 	    --scope lumi_quad_tb.dut --gate-uw $(ANALYSIS_GATE_UW) --noise 6 --same-run \
 	    --out $(ANALYSIS_OUT)/waves_quad.txt
 
 # The partitions of the top's run take the same flop table, since their instance names are the partition's.
 .PHONY: analysis-waves-top
-analysis-waves-top: analysis-activity-quad eco1-source
-	$(call write_sim_list,$(ANALYSIS_SIM)/top.f,$(TOP_WAVES_RTL),$(TOP_WAVES_BENCH))
-	$(call waves_run,top,$(ANALYSIS_SIM)/top.f,lumi_top_tb,$(ANALYSIS_SIGNOFF)/lumi_top_eco1)
+analysis-waves-top: analysis-activity-quad
+	$(call write_sim_list,$(ANALYSIS_SIM)/top.f,$(CHECK_RTL),$(TOP_WAVES_BENCH))
+	$(call waves_run,top,$(ANALYSIS_SIM)/top.f,lumi_top_tb,$(ANALYSIS_SIGNOFF)/lumi_top,$(LUMI_ROOT)/design.json)
 	for quad in 0 1 2 3; do \
 	    $(WAVEFORM_TOGGLES) --vcd $(ANALYSIS_SIM)/top.vcd --registers $(ANALYSIS_OUT)/quad_registers.tsv \
 	        --scope lumi_top_tb.dut.u_quad$$quad --gate-uw $(ANALYSIS_GATE_UW) --noise 4 \
@@ -93,9 +94,9 @@ analysis-waves-top: analysis-activity-quad eco1-source
 .PHONY: analysis-clock-arm
 analysis-clock-arm:
 	mkdir -p $(ANALYSIS_OUT)
-	$(CLOCK_ARM_POWER) --spef $(ANALYSIS_SIGNOFF)/lumi_top_eco1/parasitics/typ_1p20V_25C.spef \
-	    --netlist $(ANALYSIS_BUILD)/eco1/results/6_final.v \
-	    --instances $(ANALYSIS_SIGNOFF)/lumi_top_eco1/power/instances.tsv --liberty $(ANALYSIS_LIBERTY) \
+	$(CLOCK_ARM_POWER) --spef $(ANALYSIS_SIGNOFF)/lumi_top/parasitics/typ_1p20V_25C.spef \
+	    --netlist $(ANALYSIS_BUILD)/lumi_top/results/6_final.v \
+	    --instances $(ANALYSIS_SIGNOFF)/lumi_top/power/instances.tsv --liberty $(ANALYSIS_LIBERTY) \
 	    --pad u_pad_clk_core --volts 1.2 --mhz 100.2 --out $(ANALYSIS_OUT)/clock_arm.txt
 
 .PHONY: activity-analysis

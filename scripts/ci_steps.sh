@@ -54,9 +54,6 @@ signoff_step quad-early signoff/lumi_quad.toml --early build/lumi_quad/results/3
 step quad-views make views-quad
 step top-place make place-top
 signoff_step top-early signoff/lumi_top.toml --early build/lumi_top/results/3_3_place_gp.def
-# Metal-only change 1: the patched copy's RTL and bench.
-step eco1-source make eco1-source
-signoff_step eco1-function signoff/lumi_top_eco1.toml --only lock,design,bench --out build/ci/so-eco1-function
 # The spare and revision tie checks stop at the placed DEFs here, since the top is not routed in CI.
 step eco-placed make ECO_STAGE=placement check-spares-quad check-spares-top check-revision-ties
 step check-bad-inputs make ECO_STAGE=placement test-checks test-checks-top test-project-checks test-fill-timing-check \

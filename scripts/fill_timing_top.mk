@@ -24,15 +24,6 @@ check-fill-timing-top:
 	mkdir -p $(TOP_REPORTS)
 	$(call FILL_TIMING_TOP,$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final_filled.gds,$(CHECKS_BUILD)/fill_timing_top,$(TOP_REPORTS)/fill_timing.rpt)
 
-# METAL-ONLY CHANGE 1
-ECO1_FILL_TIMING_DEF ?= $(ECO1_DEF)
-ECO1_FILL_TIMING_GDS ?= $(ECO1_FILLED_GDS)
-
-.PHONY: check-fill-timing-eco1
-check-fill-timing-eco1:
-	mkdir -p $(ECO1_REPORTS)
-	$(call FILL_TIMING_TOP,$(ECO1_FILL_TIMING_DEF),$(ECO1_FILL_TIMING_GDS),$(CHECKS_BUILD)/fill_timing_eco1,$(ECO1_REPORTS)/fill_timing.rpt)
-
 # BAD INPUTS
 # The check must give 1 with the slow corner's capacitance quadrupled, and 2 on a missing GDS and on the GDS from
 # before the chip fill, which holds no square to ground.
@@ -40,7 +31,7 @@ FILL_TIMING_TOP_CASES = $(CHECKS_BUILD)/cases/fill_timing_top
 
 # $(1) case, $(2) filled GDS, $(3) other settings, $(4) expected status
 define fill_timing_top_case
-	status=0; $(call FILL_TIMING_TOP,$(ECO1_FILL_TIMING_DEF),$(2),$(FILL_TIMING_TOP_CASES)/$(1),$(FILL_TIMING_TOP_CASES)/$(1).rpt,$(3)) \
+	status=0; $(call FILL_TIMING_TOP,$(TOP_RESULTS)/6_final.def,$(2),$(FILL_TIMING_TOP_CASES)/$(1),$(FILL_TIMING_TOP_CASES)/$(1).rpt,$(3)) \
 	    > $(FILL_TIMING_TOP_CASES)/$(1).log 2>&1 || status=$$?; \
 	    test $$status -eq $(4) || { tail -5 $(FILL_TIMING_TOP_CASES)/$(1).log; exit 1; }
 endef
@@ -50,9 +41,9 @@ test-fill-timing-top-check:
 	mkdir -p $(FILL_TIMING_TOP_CASES)
 	$(call fill_timing_top_case,missing_gds,$(FILL_TIMING_TOP_CASES)/missing.gds,,2)
 	grep -q 'fill_squares: cannot run: Unable to open file: .*/missing.gds' $(FILL_TIMING_TOP_CASES)/missing_gds.log
-	$(call fill_timing_top_case,unfilled_gds,$(ECO1_GDS),,2)
+	$(call fill_timing_top_case,unfilled_gds,$(TOP_RESULTS)/6_final.gds,,2)
 	grep -q 'fill_squares: cannot run: no Metal1 fill (8/22) in the top cell lumi_top' \
 	    $(FILL_TIMING_TOP_CASES)/unfilled_gds.log
-	$(call fill_timing_top_case,heavy,$(ECO1_FILL_TIMING_GDS),FILL_CAP_SLOW=4.48,1)
+	$(call fill_timing_top_case,heavy,$(TOP_RESULTS)/6_final_filled.gds,FILL_CAP_SLOW=4.48,1)
 	grep -q '^fill timing FAIL' $(FILL_TIMING_TOP_CASES)/heavy.rpt
 	@echo "test-fill-timing-top-check: the check gave 2 on a missing and an unfilled GDS and 1 at four times the capacitance"

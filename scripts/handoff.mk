@@ -12,7 +12,6 @@ HANDOFF_SOURCES = $(HANDOFF)/sources.csv
 handoff:
 	$(MAKE) --no-print-directory views-quad
 	$(MAKE) --no-print-directory fill-top
-	$(MAKE) --no-print-directory eco1-route fill-eco1
 	$(MAKE) --no-print-directory handoff-files
 
 # TOP PARASITICS
@@ -37,24 +36,6 @@ endef
 spef-top:
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call top_spef,$(corner)))
-
-# The changed top of metal-only change 1, extracted in the same way.
-ECO1_VIEWS = $(ECO1_BUILD)/views
-
-# $(1) corner
-define eco1_spef
-	@$(STAGE) $(ECO1_STAMPS)/spef_$(1) $(ECO1_VIEWS)/lumi_top_$(1).spef -- $(ECO1_STAMPS)/final \
-	    $(QUAD_VIEW_SCRIPTS)/spef.tcl $(TOP_QUAD_VIEWS)/lumi_quad.lef -- \
-	    bash -c 'VIEW_LEFS="$(HANDOFF_TOP_LEFS)" VIEW_DEF=$(ECO1_DEF) VIEW_CAP_FACTOR=$(QUAD_VIEW_CAP_$(1)) \
-	    VIEW_RC_RULES=$(QUAD_RC_RULES) VIEW_SPEF=$(ECO1_VIEWS)/lumi_top_$(1).spef \
-	    openroad -exit -no_splash -threads $(THREADS) $(QUAD_VIEW_SCRIPTS)/spef.tcl > $(ECO1_LOGS)/spef_$(1).log 2>&1'
-
-endef
-
-.PHONY: spef-eco1
-spef-eco1:
-	mkdir -p $(ECO1_VIEWS)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call eco1_spef,$(corner)))
 
 # FILES
 # $(1) source, $(2) file under $(HANDOFF), $(3) stage
@@ -99,13 +80,12 @@ HANDOFF_QUAD_LIBS = $(QUAD_VIEW_LIBS_slow_1p08V_125C)
 HANDOFF_QUAD_SPEF = $(QUAD_VIEWS)/lumi_quad_slow_1p08V_125C.spef
 
 # LUMI_TOP
-# The top is handed off as changed by metal-only change 1, with the release 1.1 base beside it. Its constraints
-# hold no port budget that follows the tree, so its SDC is written without parasitics.
-HANDOFF_TOP_DB = $(ECO1_DB)
+# The top's constraints hold no port budget that follows the tree, so its SDC is written without parasitics.
+HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_LIBS = $(TOP_SYNTH_LIBERTY)
 
 .PHONY: handoff-files
-handoff-files: spef-eco1 check-cells-quad check-cells-top
+handoff-files: spef-top check-cells-quad check-cells-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/lumi_quad/reports $(HANDOFF)/lumi_top/reports
 	$(call handoff_copy,$(QUAD_RESULTS)/6_final.gds,lumi_quad/lumi_quad.gds,6_final_gds)
@@ -116,17 +96,13 @@ handoff-files: spef-eco1 check-cells-quad check-cells-top
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(QUAD_VIEWS)/lumi_quad_$(corner).lib,lumi_quad/lumi_quad_$(corner).lib,views))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(QUAD_VIEWS)/lumi_quad_$(corner).spef,lumi_quad/lumi_quad_$(corner).spef,views))
 	$(foreach report,synth $(CELL_CHECK_STEPS) 6_final,$(call handoff_copy,$(QUAD_REPORTS)/cells.$(report).rpt,lumi_quad/reports/cells.$(report).rpt,$(report)))
-	$(call handoff_copy,$(ECO1_FILLED_GDS),lumi_top/lumi_top.gds,eco1 6_final_filled)
-	$(call handoff_netlists,lumi_top,$(HANDOFF_TOP_DB),eco1 6_final,$(HANDOFF_TOP_LIBS))
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,lumi_top,$(HANDOFF_TOP_DB),eco1 6_final,$(TOP_SDC),$(HANDOFF_TOP_LIBS),,$(mode)))
+	$(call handoff_copy,$(TOP_RESULTS)/6_final_filled.gds,lumi_top/lumi_top.gds,6_final_filled)
+	$(call handoff_netlists,lumi_top,$(HANDOFF_TOP_DB),6_final,$(HANDOFF_TOP_LIBS))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,lumi_top,$(HANDOFF_TOP_DB),6_final,$(TOP_SDC),$(HANDOFF_TOP_LIBS),,$(mode)))
 	$(call handoff_copy,$(TOP_SDC),lumi_top/lumi_top.sdc,source)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(ECO1_VIEWS)/lumi_top_$(corner).spef,lumi_top/lumi_top_$(corner).spef,extraction of eco1 6_final))
-	$(call handoff_copy,$(ECO1_DEF),lumi_top/lumi_top.def,eco1 6_final)
-	$(call handoff_copy,$(ECO1_DB),lumi_top/lumi_top.odb,eco1 6_final)
-	$(foreach report,synth $(CELL_CHECK_STEPS) 6_final,$(call handoff_copy,$(TOP_REPORTS)/cells.$(report).rpt,lumi_top/reports/cells.$(report).rpt,base $(report)))
-	$(CHECK_CELLS) -report $(ECO1_REPORTS)/cells.6_final.rpt $(ECO1_NETLIST)
-	$(call handoff_copy,$(ECO1_REPORTS)/cells.6_final.rpt,lumi_top/reports/cells.eco1_6_final.rpt,eco1 6_final)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(TOP_VIEWS)/lumi_top_$(corner).spef,lumi_top/lumi_top_$(corner).spef,extraction of 6_final))
+	$(foreach report,synth $(CELL_CHECK_STEPS) 6_final,$(call handoff_copy,$(TOP_REPORTS)/cells.$(report).rpt,lumi_top/reports/cells.$(report).rpt,$(report)))
 	$(foreach level,QUAD TOP,$(call handoff_base,$(level)))
 	LUMI_ROOT=$(LUMI_ROOT) bash $(LUMI_ROOT)/scripts/handoff_manifest.sh $(HANDOFF)
-	$(CHECK_RELEASE_BASE) $(foreach file,lumi_quad/base/lumi_quad.def lumi_quad/base/lumi_quad.odb \
-	    lumi_top/base/lumi_top.def lumi_top/base/lumi_top.odb,$(file)=$(HANDOFF)/$(file)) | tee $(HANDOFF)/base_check.txt
+	cd $(HANDOFF) && sha256sum lumi_quad/base/lumi_quad.def lumi_quad/base/lumi_quad.odb lumi_top/base/lumi_top.def \
+	    lumi_top/base/lumi_top.odb | tee $(HANDOFF)/base_digests.txt

@@ -1,13 +1,13 @@
 # HOLD BUFFER TRIAL
 # The routed ECO at the end of the top's route stage added hold buffers with a 50 ps margin on the nominal
-# extraction, at both corners in one session. This trial measures them on the changed top's sign-off parasitics,
-# takes them out of a copy of the changed top, repairs hold again with a smaller margin and routes the touched nets.
-# It writes only under $(HOLD_BUILD) and changes no stage of the flow. The changed top's files, the base top's stage DEFs and route log,
+# extraction, at both corners in one session. This trial measures them on the top's sign-off parasitics,
+# takes them out of a copy of the routed top, repairs hold again with a smaller margin and routes the touched nets.
+# It writes only under $(HOLD_BUILD) and changes no stage of the flow. The top's final files, stage DEFs and route log,
 # and the record sign-off's parasitics and power table are expected under $(BUILD) as the release build has them.
 HOLD_BUILD := $(BUILD)/hold_trial
-HOLD_RECORD := $(BUILD)/signoff/lumi_top_eco1
-HOLD_BASE_DB := $(ECO1_DB)
-HOLD_BASE_DEF := $(ECO1_DEF)
+HOLD_RECORD := $(BUILD)/signoff/lumi_top
+HOLD_BASE_DB := $(TOP_RESULTS)/6_final.odb
+HOLD_BASE_DEF := $(TOP_RESULTS)/6_final.def
 HOLD_BUFFERS := $(HOLD_BUILD)/eco_hold_buffers.txt
 HOLD_THREADS ?= 4
 
@@ -39,7 +39,7 @@ hold-buffers:
 	    --power $(HOLD_RECORD)/power/instances.tsv --list $(HOLD_BUFFERS) | tee $(HOLD_BUILD)/eco_buffers.txt
 
 # PATHS THROUGH THE ECO BUFFERS
-# The worst hold path through each buffer at the fast corner, on the changed top with sign-off's parasitics, in
+# The worst hold path through each buffer at the fast corner, on the routed top with sign-off's parasitics, in
 # each sign-off mode.
 HOLD_MODES := func shift
 
@@ -61,7 +61,7 @@ hold-paths:
 	    $(foreach mode,$(HOLD_MODES),$(HOLD_BUILD)/paths_$(mode).tsv) | tee $(HOLD_BUILD)/estimate.txt
 
 # TRIAL
-# A copy of the changed top without the ECO's hold buffers, repaired again with HOLD_MARGIN at the fast corner. By
+# A copy of the routed top without the ECO's hold buffers, repaired again with HOLD_MARGIN at the fast corner. By
 # default the repair aims past the margin at the ends that miss it and keeps some slack in hand at those that meet
 # it. The lean trial asks for the margin alone, only at the ends that miss it.
 HOLD_TRIAL ?= trial
@@ -89,7 +89,7 @@ hold-trial:
 	cat $(HOLD_TRIAL_WORK)/trial.txt
 
 # SIGN-OFF
-# The same command judges the changed top (HOLD_LAYOUT=base) and each trial, each group and layout into a folder of
+# The same command judges the routed top (HOLD_LAYOUT=base) and each trial, each group and layout into a folder of
 # its own.
 HOLD_LAYOUT ?= trial
 HOLD_GROUP ?= timing

@@ -5,14 +5,12 @@
 ANALYSIS_BUILD ?= $(BUILD)
 ANALYSIS_OUT ?= $(BUILD)/analysis
 ANALYSIS_SIGNOFF_QUAD ?= $(ANALYSIS_BUILD)/signoff/lumi_quad
-ANALYSIS_SIGNOFF_TOP ?= $(ANALYSIS_BUILD)/signoff/lumi_top_eco1
+ANALYSIS_SIGNOFF_TOP ?= $(ANALYSIS_BUILD)/signoff/lumi_top
 ANALYSIS_QUAD_RESULTS ?= $(ANALYSIS_BUILD)/lumi_quad/results
 ANALYSIS_TOP_RESULTS ?= $(ANALYSIS_BUILD)/lumi_top/results
-ANALYSIS_ECO1_RESULTS ?= $(ANALYSIS_BUILD)/eco1/results
 ANALYSIS_QUAD_LEF ?= $(ANALYSIS_BUILD)/lumi_quad/views/lumi_quad.lef
 ANALYSIS_QUAD_METRICS ?= $(ANALYSIS_BUILD)/lumi_quad/logs/6_report.json
 ANALYSIS_TOP_METRICS ?= $(ANALYSIS_BUILD)/lumi_top/logs/6_report.json
-ANALYSIS_ECO1_METRICS ?= $(ANALYSIS_BUILD)/eco1/logs/6_report.json
 ANALYSIS_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
     5_3_fillcell
@@ -34,14 +32,13 @@ power-units:
 	    --power $(ANALYSIS_SIGNOFF_QUAD)/power/instances.tsv --report $(ANALYSIS_SIGNOFF_QUAD)/report.json \
 	    $(ANALYSIS_QUAD_LEFS) --tsv $(ANALYSIS_OUT)/power_quad.tsv --rst $(ANALYSIS_OUT)/power_quad.rst \
 	    --cells $(ANALYSIS_OUT)/power_quad_cells.tsv
-	$(POWER_UNITS) --netlist $(ANALYSIS_ECO1_RESULTS)/6_final.v --def $(ANALYSIS_ECO1_RESULTS)/6_final.def \
+	$(POWER_UNITS) --netlist $(ANALYSIS_TOP_RESULTS)/6_final.v --def $(ANALYSIS_TOP_RESULTS)/6_final.def \
 	    --power $(ANALYSIS_SIGNOFF_TOP)/power/instances.tsv --report $(ANALYSIS_SIGNOFF_TOP)/report.json \
 	    --partition-report $(ANALYSIS_SIGNOFF_QUAD)/report.json \
 	    $(ANALYSIS_TOP_LEFS) --tsv $(ANALYSIS_OUT)/power_top.tsv --rst $(ANALYSIS_OUT)/power_top.rst \
 	    --cells $(ANALYSIS_OUT)/power_top_cells.tsv
 
 # AREA BY KIND
-# The changed top has no stage DEFs of its own, so the base top's stages and final DEF come before it.
 .PHONY: area-kinds
 area-kinds:
 	mkdir -p $(ANALYSIS_OUT)
@@ -51,10 +48,6 @@ area-kinds:
 	$(AREA_KINDS) $(call analysis_stages,$(ANALYSIS_TOP_RESULTS)) --final $(ANALYSIS_TOP_RESULTS)/6_final.def \
 	    $(ANALYSIS_TOP_LEFS) --metrics $(ANALYSIS_TOP_METRICS) \
 	    --tsv $(ANALYSIS_OUT)/area_top.tsv --rst $(ANALYSIS_OUT)/area_top.rst
-	$(AREA_KINDS) $(call analysis_stages,$(ANALYSIS_TOP_RESULTS)) --stage $(ANALYSIS_TOP_RESULTS)/6_final.def \
-	    --final $(ANALYSIS_ECO1_RESULTS)/6_final.def $(ANALYSIS_TOP_LEFS) \
-	    --metrics $(ANALYSIS_ECO1_METRICS) \
-	    --tsv $(ANALYSIS_OUT)/area_top_eco1.tsv --rst $(ANALYSIS_OUT)/area_top_eco1.rst
 
 .PHONY: power-analysis
 power-analysis: power-units area-kinds

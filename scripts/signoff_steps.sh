@@ -6,7 +6,6 @@ threads=${THREADS:?}
 signoff_args=${SIGNOFF_ARGS:-}
 quad_out=${SIGNOFF_OUT_QUAD:?}
 top_out=${SIGNOFF_OUT_TOP:?}
-eco1_out=${SIGNOFF_OUT_ECO1:?}
 selected=${SIGNOFF_STEPS:-}
 
 cd "${LUMI_ROOT:?}"
@@ -22,57 +21,44 @@ git status --porcelain > "$logs/tree_status.txt"
 # STEPS
 # Each row is a step, its level and what it does. The checks read the sign-off runs' own output folders,
 # so a trial with --out of its own keeps them apart from a release run's.
-checks_after_signoff="SIGNOFF_QUAD=$quad_out SIGNOFF_TOP=$top_out ECO1_SIGNOFF_OUT=$eco1_out \
+checks_after_signoff="SIGNOFF_QUAD=$quad_out SIGNOFF_TOP=$top_out \
 IR_CHECK_QUAD_REPORT=$quad_out/report.json IR_CHECK_TOP_REPORT=$top_out/report.json"
 
-# Release 1.1.1 signs off the partition and the top after metal-only change 1. The base top is built, proved equal to
-# release 1.1 and changed, and its own sign-off (signoff-top) runs only when named in SIGNOFF_STEPS.
 steps=(
-    "clean                        |all       |build folders removed"
-    "build-quad                   |lumi_quad |RTL to GDS and views (make views-quad)"
-    "build-top                    |lumi_top  |release 1.1 base to filled GDS (make fill-top)"
-    "build-eco1                   |lumi_top  |base proved, change, final files, patched synthesis"
-    "signoff-quad                 |lumi_quad |signoff run signoff/lumi_quad.toml"
-    "signoff-top                  |lumi_top  |signoff run signoff/lumi_top.toml (base)"
-    "signoff-eco1                 |lumi_top  |signoff run signoff/lumi_top_eco1.toml"
-    "check-floorplan-quad         |lumi_quad |utilization at placement"
-    "check-floorplan-top          |lumi_top  |channels between partitions and SRAMs"
-    "check-cells-quad             |lumi_quad |withdrawn cells at every stage"
-    "check-cells-top              |lumi_top  |withdrawn cells at every stage of the base"
-    "check-tm2-spacing            |lumi_top  |TopMetal2 spacing of wide lines"
-    "check-eco1-fill-density      |lumi_top  |fill density of the changed top's filled GDS"
-    "check-eco1-fill-keepout      |lumi_top  |no top fill inside a partition below TopMetal1"
-    "check-eco1-masks             |lumi_top  |filled GDS equal to the base outside the five masks"
-    "check-fill-timing-quad       |lumi_quad |partition slack with its fill grounded"
-    "check-fill-timing-eco1       |lumi_top  |changed top's slack with its own fill grounded"
-    "check-placement-top          |lumi_top  |legal placement, router's own check"
-    "check-clock-nets-quad        |lumi_quad |cells on clock nets"
-    "check-clock-nets-eco1        |lumi_top  |cells on clock nets of the changed top"
-    "check-spares-quad            |lumi_quad |spare clusters, tie-offs, coverage and area"
-    "check-eco1-spares            |lumi_top  |used and unused spares, tie-offs and coverage"
-    "check-eco1-revision-ties     |lumi_top  |metal revision tie pairs at revision 1"
-    "test-spares-check            |all       |spare check on removed, connected and moved spares"
-    "test-revision-ties-check     |lumi_top  |revision tie check on a pair without its tie-lo"
-    "test-eco1-base-check         |lumi_top  |base check on a changed DEF"
-    "test-eco1-spares-check       |lumi_top  |used-spare check on its bad cases"
-    "test-eco1-revision-ties-check|lumi_top  |revision 1 check on the base"
-    "test-eco1-scan-check         |lumi_top  |scan check with a used flop unlisted"
-    "test-eco1-masks-check        |lumi_top  |mask check on a moved Metal5 fill square"
-    "test-eco1-signoff-inputs     |lumi_top  |flat timing and IR sum without sign-off output"
-    "test-eco1-clock-report-check |lumi_top  |clock report on wires that are estimated"
-    "test-eco1-fill-checks        |lumi_top  |fill checks on bad and missing dies"
-    "test-eco1-fill-check         |lumi_top  |database fill step on a Metal4 wire and Metal4 fill"
-    "test-fill-timing-top-check   |lumi_top  |top fill bound on bad and missing inputs"
-    "clock-report-eco1            |lumi_top  |clk_core trunk, partition clock pins within 0.1 ns"
-    "check-reset-state            |all       |outputs known after reset, RTL"
-    "check-reset-state-netlist    |all       |outputs known after reset, netlists"
-    "check-readout-time           |all       |readout of one period"
-    "check-period-wrap            |all       |period number over 65,535, RTL"
-    "scan-sim-quad                |lumi_quad |scan shift through both chains"
-    "scan-sim-eco1                |lumi_top  |scan shift through all eight chains of the changed top"
-    "equiv-quad-routed            |lumi_quad |routed netlist equal to the RTL"
-    "flat-timing-eco1             |all       |flat timing and clock pin slew, changed top"
-    "check-ir-levels-eco1         |all       |IR drop of both levels summed, changed top"
+    "clean                      |all       |build folders removed"
+    "build-quad                 |lumi_quad |RTL to GDS and views (make views-quad)"
+    "build-top                  |lumi_top  |RTL to filled GDS (make fill-top)"
+    "signoff-quad               |lumi_quad |signoff run signoff/lumi_quad.toml"
+    "signoff-top                |lumi_top  |signoff run signoff/lumi_top.toml"
+    "check-floorplan-quad       |lumi_quad |utilization at placement"
+    "check-floorplan-top        |lumi_top  |channels between partitions and SRAMs"
+    "check-cells-quad           |lumi_quad |withdrawn cells at every stage"
+    "check-cells-top            |lumi_top  |withdrawn cells at every stage"
+    "check-tm2-spacing          |lumi_top  |TopMetal2 spacing of wide lines"
+    "check-fill-density         |lumi_top  |fill density of the filled GDS"
+    "check-fill-keepout         |lumi_top  |no top fill inside a partition below TopMetal1"
+    "check-fill-timing-quad     |lumi_quad |partition slack with its fill grounded"
+    "check-fill-timing-top      |lumi_top  |top slack with its own fill grounded"
+    "check-placement-top        |lumi_top  |legal placement, router's own check"
+    "check-clock-nets-quad      |lumi_quad |cells on clock nets"
+    "check-clock-nets-top       |lumi_top  |cells on clock nets"
+    "check-spares-quad          |lumi_quad |spare clusters, tie-offs, coverage and area"
+    "check-spares-top           |lumi_top  |spare clusters, tie-offs and coverage"
+    "check-revision-ties        |lumi_top  |metal revision tie pairs at revision 0"
+    "test-spares-check          |all       |spare check on removed, connected and moved spares"
+    "test-revision-ties-check   |lumi_top  |revision tie check on a pair without its tie-lo"
+    "test-fill-timing-top-check |lumi_top  |top fill bound on bad and missing inputs"
+    "clock-report-top           |lumi_top  |clk_core trunk, partition clock pins within 0.1 ns"
+    "check-reset-state          |all       |outputs known after reset, RTL"
+    "check-reset-state-netlist  |all       |outputs known after reset, netlists"
+    "check-readout-time         |all       |readout of one period"
+    "check-period-wrap          |all       |period number over 65,535, RTL"
+    "scan-sim-quad              |lumi_quad |scan shift through both chains"
+    "scan-sim-top               |lumi_top  |scan shift through all eight chains"
+    "equiv-quad-routed          |lumi_quad |routed netlist equal to the RTL"
+    "equiv-top-routed           |lumi_top  |routed netlist equal to the RTL"
+    "flat-timing                |all       |flat timing and clock pin slew of both levels"
+    "check-ir-levels            |all       |IR drop of both levels summed"
 )
 
 declare -A verdicts seconds
@@ -114,7 +100,7 @@ run_signoff() {
 }
 
 clean_build() {
-    rm -rf "$BUILD/cells" "$BUILD/lumi_quad" "$BUILD/lumi_top" "$BUILD/eco1" "$BUILD/checks" "$BUILD/flat" \
+    rm -rf "$BUILD/cells" "$BUILD/lumi_quad" "$BUILD/lumi_top" "$BUILD/checks" "$BUILD/flat" \
         "$BUILD/handoff"
 }
 
@@ -143,17 +129,8 @@ for row in "${steps[@]}"; do
             run_step "$name" make --no-print-directory THREADS="$threads" fill-top ;;
         signoff-quad)
             run_signoff "$name" signoff run signoff/lumi_quad.toml -j "$threads" --out "$quad_out" $signoff_args ;;
-        build-eco1)
-            run_step "$name" make --no-print-directory THREADS="$threads" eco1-route eco1-synth fill-eco1 ;;
         signoff-top)
-            if [[ " $selected " == *" signoff-top "* ]]; then
-                run_signoff "$name" signoff run signoff/lumi_top.toml -j "$threads" --out "$top_out" $signoff_args
-            else
-                verdicts[$name]="skipped (base equal to release 1.1)"
-            fi
-            ;;
-        signoff-eco1)
-            run_signoff "$name" signoff run signoff/lumi_top_eco1.toml -j "$threads" --out "$eco1_out" $signoff_args ;;
+            run_signoff "$name" signoff run signoff/lumi_top.toml -j "$threads" --out "$top_out" $signoff_args ;;
         *)
             run_step "$name" make --no-print-directory THREADS="$threads" $checks_after_signoff "$name" ;;
     esac
@@ -164,15 +141,15 @@ done
     echo
     echo "signoff summary: commit $commit, tree $tree, THREADS=$threads (flat timing, fill and simulator at 4)"
     [[ -z $signoff_args ]] || echo "sign-off arguments: $signoff_args"
-    echo "sign-off folders: $quad_out, $eco1_out"
-    printf '%-29s %-10s %-52s %7s  %s\n' step level "what" seconds verdict
+    echo "sign-off folders: $quad_out, $top_out"
+    printf '%-27s %-10s %-52s %7s  %s\n' step level "what" seconds verdict
     echo "step,level,seconds,verdict,log" > "$logs/steps.csv"
     for row in "${steps[@]}"; do
         IFS='|' read -r name level what <<< "$row"
         name=${name// /}
         level=${level// /}
         time=${seconds[$name]:--}
-        printf '%-29s %-10s %-52s %7s  %s\n' "$name" "$level" "$what" "$time" "${verdicts[$name]}"
+        printf '%-27s %-10s %-52s %7s  %s\n' "$name" "$level" "$what" "$time" "${verdicts[$name]}"
         echo "$name,$level,$time,\"${verdicts[$name]}\",$logs/$name.log" >> "$logs/steps.csv"
     done
     echo "total $((SECONDS - total_start)) s"
