@@ -21,16 +21,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=link +seed=2",
-      "+test=spi +seed=3",
-      "+test=release +seed=4",
-      "+test=init +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=marker +seed=6",
-      "+test=resets +seed=7",
-      "+test=tables +seed=8",
-      "+test=testmode +seed=9",
-      "+test=adcstop +seed=10"
+      "+test=workload +seed=1 +revision=512",
+      "+test=link +seed=2 +revision=512",
+      "+test=spi +seed=3 +revision=512",
+      "+test=release +seed=4 +revision=512",
+      "+test=init +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +revision=512",
+      "+test=marker +seed=6 +revision=512",
+      "+test=resets +seed=7 +revision=512",
+      "+test=tables +seed=8 +revision=512",
+      "+test=testmode +seed=9 +revision=512",
+      "+test=adcstop +seed=10 +revision=512",
+      "+test=swapstop +seed=12 +revision=512"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,14 +60,19 @@ check-readout-time:
 
 # PERIOD-NUMBER WRAP
 # The chip bench's wrap run presets the period counter through a module bound into the RTL's sequence block, which
-# the flat netlists that sign-off simulates do not have, so it runs here on the RTL.
+# the flat netlists that sign-off simulates do not have, so it runs here on the RTL. It expects the REVISION that the
+# top's design description gives its own runs.
 WRAP_CHECK_LIST = $(CHECKS_BUILD)/wrap.f
 WRAP_CHECK_BENCH = $(addprefix $(LUMI_ROOT)/tb/,lumi_model_pkg.sv lumi_top_tb.sv lumi_top_preload.sv)
+WRAP_REVISION = $(sort $(shell sed -n 's/.*+revision=\([0-9][0-9]*\).*/\1/p' $(LUMI_ROOT)/design.json))
 
 .PHONY: check-period-wrap
 check-period-wrap:
+	@test $(words $(WRAP_REVISION)) -eq 1 \
+	    || { echo "check-period-wrap: CAN'T RUN, design.json gives no single +revision to its runs"; exit 2; }
 	$(call write_sim_list,$(WRAP_CHECK_LIST),$(CHECK_RTL),$(WRAP_CHECK_BENCH))
-	$(call SIM_CHECK,$(WRAP_CHECK_LIST),lumi_top_tb,11) +test=wrap +seed=11 > $(CHECKS_BUILD)/wrap.log 2>&1 \
+	$(call SIM_CHECK,$(WRAP_CHECK_LIST),lumi_top_tb,11) +test=wrap +seed=11 +revision=$(WRAP_REVISION) \
+	    > $(CHECKS_BUILD)/wrap.log 2>&1 \
 	    || { tail -20 $(CHECKS_BUILD)/wrap.log; exit 1; }
 	grep '^wrap:' $(CHECKS_BUILD)/wrap.log
 	grep -q '^BENCH PASS' $(CHECKS_BUILD)/wrap.log

@@ -47,19 +47,13 @@ package lumi_model_pkg;
   localparam int QUAD_WINDOW_SIZE   = 'h4000;
 
   // REVISION
-  // The low byte is drawn in metal, so a run of another metal-only revision of the chip gives it as
-  // +metal_revision=N.
-  localparam logic [7:0] BASE_REVISION  = 8'd2;
-  localparam logic [7:0] METAL_REVISION = 8'd0;
-
-  function automatic logic [7:0] metal_revision();
-    int unsigned value = METAL_REVISION;
-    void'($value$plusargs("metal_revision=%d", value));
-    return 8'(value);
-  endfunction
-
-  function automatic logic [31:0] revision_value();
-    return {16'd0, BASE_REVISION, metal_revision()};
+  // Each run gives the REVISION value that it expects as +revision=N (decimal), so that a later revision of the
+  // chip changes its design description and not the bench. Without it the value is unknown, which no read matches.
+  function automatic logic [31:0] expected_revision();
+    int unsigned value;
+    if (!$value$plusargs("revision=%d", value))
+      return 'x;
+    return value;
   endfunction
 
   // FLAG BITS
@@ -523,6 +517,10 @@ package lumi_model_pkg;
       inactive_holds = 1;
       active_buffer = !active_buffer;
       flags[FLAG_PERIOD_READY] = 1;
+
+      // smp_buffer tells the partitions of the swap whether or not a crossing follows it
+      for (int q = 0; q < QUADS; q++)
+        quad[q].active_buffer = active_buffer;
     endfunction
 
     function void orbit_start();
@@ -736,7 +734,7 @@ package lumi_model_pkg;
         PERIOD_INFO:   data = period_info;
         SCRATCH:       data = scratch;
         BUNCH_COUNT:   data = {15'd0, locked, 4'd0, 12'(bunch)};
-        REVISION:      data = revision_value();
+        REVISION:      data = expected_revision();
         default:       return RESP_SLVERR;
       endcase
       return RESP_OKAY;

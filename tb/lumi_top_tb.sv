@@ -133,7 +133,7 @@ module lumi_top_tb;
   function automatic void expect_value(string label, logic [31:0] got, logic [31:0] expected,
                                        logic [31:0] mask = '1);
     checks++;
-    if ($isunknown(got & mask) || ((got & mask) != (expected & mask)))
+    if ($isunknown(got & mask) || $isunknown(expected & mask) || ((got & mask) != (expected & mask)))
       fail($sformatf("%s: read %h, expected %h (mask %h)", label, got, expected, mask));
   endfunction
 
@@ -1586,8 +1586,8 @@ module lumi_top_tb;
       begin
         logic [31:0] data;
         checks++;
-        if (reference().read(REVISION, data) != RESP_OKAY || data !== revision_value())
-          fail($sformatf("model: REVISION reads %h, not %h with OKAY", data, revision_value()));
+        if (reference().read(REVISION, data) != RESP_OKAY || data !== expected_revision())
+          fail($sformatf("model: REVISION reads %h, not %h with OKAY", data, expected_revision()));
         checks++;
         if (reference().write(REVISION, '1) != RESP_SLVERR || reference().write(REVISION, '0) != RESP_SLVERR)
           fail("model: a write to REVISION is not answered SLVERR");
@@ -1599,18 +1599,18 @@ module lumi_top_tb;
       // REVISION reads its constant, and writes are refused and change nothing
       clear_flags(1 << FLAG_BUS_ERROR);
       read_register(REVISION, value, '1, "REVISION");
-      expect_value("REVISION", value, revision_value());
+      expect_value("REVISION", value, expected_revision());
       $display("FIGURE revision %0d", value);
       check_register(FLAGS, "no BUS_ERROR after a read of REVISION");
       write_register(REVISION, 32'hFFFF_FFFF);
       check_register(FLAGS, "BUS_ERROR after a write of ones to REVISION");
       read_register(REVISION, value, '1, "REVISION after a write of ones");
-      expect_value("REVISION after a write of ones", value, revision_value());
+      expect_value("REVISION after a write of ones", value, expected_revision());
       clear_flags(1 << FLAG_BUS_ERROR);
       write_register(REVISION, 32'h0000_0000);
       check_register(FLAGS, "BUS_ERROR after a write of zeros to REVISION");
       read_burst(BUNCH_COUNT, 2, words, '1, 0, "BUNCH_COUNT and REVISION after a write of zeros");
-      expect_value("REVISION after a write of zeros", (words.size() > 1) ? words[1] : 'x, revision_value());
+      expect_value("REVISION after a write of zeros", (words.size() > 1) ? words[1] : 'x, expected_revision());
 
       // 0x3C holds no register
       clear_flags(1 << FLAG_BUS_ERROR);
@@ -2147,6 +2147,103 @@ module lumi_top_tb;
       check_register(FLAGS, "FLAGS after the first period after adc_clk started");
     endtask
 
+    // SWAP WITH CROSSINGS STOPPED
+    // A link error in the pop right after the orbit start that ends a period drops the crossing staged at the swap,
+    // so no crossing of the new period reaches the partitions, and they must learn of the swap without one. The
+    // finished period is read from just past the bound on increments in flight: two bins in every partition, then,
+    // with the link held in reset so that the relock cannot start a forced clear, its histograms, per-bunch words
+    // and partition status. The error is a wrong marker on the crossing after the swap, and after a datapath reset
+    // a FIFO underflow. For that one adc_clk pauses after the second crossing after the marker: a crossing is
+    // written into the FIFO at the adc_clk edges after it and popped only once the next one is there, so the FIFO
+    // runs dry right after the marker's pop. Only the first case reads every filled bin, because of the run time.
+    task swap_with_stop(bit underflow, string label);
+      localparam int FIRST_READ = 40;           // core cycles after the swap, past the bound of about 32
+      longint      swap;
+      longint      landing;
+      longint      lost;
+      bit          finished;
+      logic [31:0] value;
+      logic [31:0] info;
+      logic [31:0] words[$];
+      int          first_errors = errors;
+      int          first_checks = checks;
+
+      swap = lock_index + 2 * BUNCHES;
+      finished = !inactive_buffer();
+      if (underflow)
+        adc_pause_index = swap + 2;
+      else
+        bad_marker_index = swap + 1;
+
+      // two bins of the finished buffer in each partition, the first just past the bound
+      wait_frame_for(swap, FIRST_READ, 31);
+      for (int q = 0; q < QUADS; q++) begin
+        read_burst(histogram_address(q, finished, q, 1), 2, words, '1, 0,
+                   $sformatf("%s, histogram bins 1 and 2 of partition %0d right after the swap", label, q));
+        if (q == 0) begin
+          landing = spi_word_cycle[0] + AXI_LATENCY - crossing_cycle[swap] - POP_LATENCY;
+          if (underflow)
+            schedule_fault(crossing_cycle[swap + 2] + POP_LATENCY + 4, SPREAD);
+        end
+      end
+      $display("swapstop: %s, first histogram read %0d cycles after the swap", label, landing);
+      if (landing < FIRST_READ - 6 || landing > FIRST_READ + 16)
+        fail($sformatf("bench: the first histogram read landed %0d cycles after the swap, not about %0d", landing,
+                       FIRST_READ));
+      if (crossing_marker[swap] !== 1'b1 || (!underflow && crossing_marker[swap + 1] !== 1'b1) ||
+          (underflow && adc_gap_index != swap + 2))
+        fail($sformatf("bench: crossing %0d is not a marker followed by the link error", swap));
+      adc_pause_index = -1;
+
+      // the relock at the next marker would start the forced clear of the unreleased period
+      write_register(CONTROL, CONTROL_RUN | CONTROL_LINK_RESET);
+      if (crossing_codes.size() > swap + BUNCHES - 20)
+        fail("bench: the link reset came after the relock");
+
+      read_register(PERIOD_NUMBER, value, '1, {label, ", PERIOD_NUMBER"});
+      expect_value({label, ", PERIOD_NUMBER of the finished period"}, value, 1);
+      read_register(PERIOD_INFO, info, '1, {label, ", PERIOD_INFO"});
+      expect_value({label, ", PERIOD_INFO of the finished period"}, info, 2);
+      if (underflow) begin
+        for (int q = 0; q < QUADS; q++)
+          read_histograms(1, {label, ", histograms"}, 5 * q, 1);
+      end else begin
+        count_samples(info, {label, ", histograms"}, lost);
+        if (lost != 0)
+          fail($sformatf("%s: %0d samples of the finished period missing from its histograms", label, lost));
+      end
+      read_bunches(bunch_offset - 4, 8, {label, ", per-bunch words around the swap"});
+      if (!underflow)
+        read_bunches(1500, 8, {label, ", per-bunch words of bunches 1500 to 1507"});
+
+      // every partition has the new buffer active and refused no read
+      for (int q = 0; q < QUADS; q++) begin
+        read_register(QUAD_WINDOW + q * QUAD_WINDOW_SIZE + QUAD_STATUS, value, '1,
+                      $sformatf("%s, QUAD_STATUS of partition %0d", label, q));
+        expect_value($sformatf("%s, ACTIVE_BUFFER and BLOCKED_READ of partition %0d", label, q), value,
+                     32'(!finished) << 3, 32'h18);
+      end
+      read_register(FLAGS, value, '1, {label, ", FLAGS after the readout"});
+      expect_value({label, ", FLAGS after the readout"}, value,
+                   (1 << FLAG_PERIOD_READY) | (1 << FLAG_LINK_ERROR) | (32'(underflow) << FLAG_FIFO_ERROR));
+      check_register(STATUS, {label, ", STATUS after the readout"}, STATUS_STABLE);
+      release_period(1);
+      check_register(PERIOD_NUMBER, {label, ", PERIOD_NUMBER after the release"});
+      catch_up();
+      $display("swapstop: %s, %0d of %0d checks failed", label, errors - first_errors, checks - first_checks);
+    endtask
+
+    task test_swapstop();
+      watchdog_cycles = 200000;
+      irq_mask = 1 << FLAG_PERIOD_READY;
+      start_chip(2, 0);
+      swap_with_stop(0, "wrong marker after the swap");
+
+      start_chip(2, 0, 0);
+      clear_flags(32'h7F);
+      swap_with_stop(1, "FIFO underflow after the swap");
+    endtask
+
     // PERIOD NUMBER WRAP
     // The period counter is set to 65,534 after the lock through tb/lumi_top_preload.sv, which must be in the
     // build, and the model takes the same count in the same cycle. The following four periods are numbered
@@ -2205,6 +2302,7 @@ module lumi_top_tb;
         "testmode": test_testmode();
         "adcstop":  test_adcstop();
         "wrap":     test_wrap();
+        "swapstop": test_swapstop();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2235,6 +2333,11 @@ module lumi_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("adc_phase_ns=%f", adc_phase_ns));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($isunknown(expected_revision()) || expected_revision() > 32'hFFFF) begin
+      $display("BENCH FAIL run %s: the design description gives no +revision=N (REVISION as a decimal number)",
+               test_name);
+      $finish;
+    end
     adc_period_ns = 2.5 * period_ns;
     source_random = new(32'h5EED_0000 + seed);
     host_random = new(32'h0057_0000 + 7 * seed);
