@@ -232,7 +232,9 @@ area less the SRAM area. The first estimate gives:
 - SRAMs: 2 x 685.5 x 385.4 = 528,300 um2,
 - outline: about 1,224,000 um2. With the height 21 um over the width (section Top) this is 1,096 x 1,117 um.
 
-The outline is recomputed the same way from the first synthesis, once ``LANES`` is set.
+The outline is recomputed the same way from the first synthesis, once ``LANES`` is set. It was fixed at RTL freeze
+with a core of 1,020.00 x 1,039.50 um, and later RTL keeps it. The revision 2 cells alone would give a core one site
+wider and one row taller, and they fill the frozen core to 56.26% before the spares are placed.
 
 The two SRAMs are unrotated and face each other across a 70 um strip, the upper one R0 with its pins on its lower
 edge and the lower one MX with its pins on its upper edge. The block is 685.5 x (2 x 385.4 + 70) = 685.5 x 840.7 um.

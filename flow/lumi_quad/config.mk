@@ -26,6 +26,9 @@ export POST_SYNTH_TCL = $(LUMI_ROOT)/flow/lumi_quad/synth_checks.tcl
 # FLOORPLAN
 export QUAD_UTILIZATION = 0.56
 export QUAD_EXTRA_HEIGHT = 21
+# Core of the outline that 56% gave the release 1.1 cells, kept since RTL freeze so that the partition's abstract
+# and the top's die stay as they are
+export QUAD_CORE_SIZE = 1020.00 1039.50
 export QUAD_SRAM_STRIP = 70
 export QUAD_SRAM_HALO = 8
 export QUAD_SRAM_HALO_E = 10

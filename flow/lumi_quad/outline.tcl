@@ -70,6 +70,15 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round(($width + $extra_height) / $row_height) * $row_height}]
 
+# FROZEN CORE
+# The outline was fixed at RTL freeze. Later RTL keeps it, and its utilization is printed beside the outline that
+# the cells alone would give.
+lassign $::env(QUAD_CORE_SIZE) frozen_width frozen_height
+puts [format "outline: the cells alone give a core of %.2f x %.2f um; the frozen core %.2f x %.2f um holds them at %.2f%%" \
+    $width $height $frozen_width $frozen_height [expr {100.0 * $cell_area / ($frozen_width * $frozen_height - $sram_area)}]]
+set width $frozen_width
+set height $frozen_height
+
 # A margin of a few sites and one row keeps the rails and the SRAM straps off the block's edge, where they would
 # become supply pins beside the TopMetal1 ones.
 set margin_x [expr {8 * $site_width}]
