@@ -732,7 +732,8 @@ def write_srams(out, options, activity, instances, figures, cells, srams, sram_s
                 continue
             cycles = clock_rate / 2 * window
             duty = {signal: pin_activity(activity, f'{name}.{port}_{signal}')[1] for signal in ('MEN', 'WEN', 'REN')}
-            writes, reads = duty['WEN'] * cycles, duty['REN'] * cycles
+            write_duty, read_duty, _ = access_states(duty)
+            writes, reads = write_duty * cycles, read_duty * cycles
             accesses = duty['MEN'] * cycles
             if (cell, port) not in needs:
                 raise InputError(f'no --sram-need for port {port} of {cell}')
@@ -767,9 +768,22 @@ def write_srams(out, options, activity, instances, figures, cells, srams, sram_s
     return totals['operation'], totals['instances']
 
 
+# Joint states of one port as the wrappers drive it. Every access is a cycle with MEN high. A write enable tied
+# high makes every access a write, and one that toggles is high only within an access. A read enable is tied, the
+# inverse of the write enable, or high only within a read, which sets its level outside an access.
+def access_states(duty):
+    tied_high = {signal: duty[signal] >= 1.0 - 1e-9 for signal in ('WEN', 'REN')}
+    writes = duty['MEN'] if tied_high['WEN'] else duty['WEN']
+    reads = duty['MEN'] - writes
+    inverse = 0.0 < duty['WEN'] < 1.0 and abs(duty['WEN'] + duty['REN'] - 1.0) < 1e-6
+    idle_wen = int(tied_high['WEN'])
+    idle_ren = int(tied_high['REN'] or inverse)
+    joint = {(1, 1, int(tied_high['REN'])): writes, (1, idle_wen, 1): reads, (0, idle_wen, idle_ren): 1.0 - duty['MEN']}
+    return writes, reads, joint
+
+
 # Power of one port's clock pin: each when state's energy times the chance of that state. Independent enables
-# multiply their duties, which is what a power tool without correlation does. The RTL ties REN to MEN and !WEN
-# and WEN to MEN, so their joint states are write (WEN), read (REN), enabled only, and idle.
+# multiply their duties, which is what a power tool without correlation does.
 def port_power(states, duty, clock_toggles, independent, prefix):
     if independent:
         def chance(literals):
@@ -779,8 +793,7 @@ def port_power(states, duty, clock_toggles, independent, prefix):
                 value *= high if level else 1.0 - high
             return value
     else:
-        joint = {(1, 1, 0): duty['WEN'], (1, 0, 1): duty['REN'],
-                 (1, 0, 0): max(0.0, duty['MEN'] - duty['WEN'] - duty['REN']), (0, 0, 0): 1.0 - duty['MEN']}
+        joint = access_states(duty)[2]
 
         def chance(literals):
             value = 0.0
