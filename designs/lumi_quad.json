@@ -17,10 +17,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=workload +seed=2",
+      "+test=workload +seed=2 +traffic=busy",
       "+test=phase +seed=3",
       "+test=forward +seed=4",
       "+test=readout +seed=5",
+      "+test=periods +seed=13",
       "+test=blocked +seed=6",
       "+test=reset_rst +seed=7",
       "+test=reset_dp +seed=8",

@@ -486,10 +486,11 @@ the clear that follows a reset.
 
 The partition takes its active buffer from ``smp_buffer`` in every cycle, with or without a crossing, so it learns of
 a swap even when no crossing follows it. Count cycle 0 as the first cycle in which ``smp_buffer`` carries the new
-buffer. The partition's active buffer changes in cycle 2, and reads of the finished buffer are refused through cycle
-11 while its last increments may still be in flight. A histogram read of the finished buffer whose address is
-accepted in cycle 11 or later is answered from the SRAM, unless that buffer is being cleared. After ``rst_n`` and
-while ``smp_dp_clear`` is high, buffer 0 is active and buffer 1 inactive.
+buffer. The partition's active buffer changes in cycle 2. A histogram read of the finished buffer whose address is
+accepted before cycle 11 is refused while increments of that buffer may still be in flight, and otherwise answered
+with the final count. One accepted in cycle 11 or later is answered from the SRAM with the final count, unless that
+buffer is being cleared. After ``rst_n`` and while ``smp_dp_clear`` is high, buffer 0 is active and buffer 1
+inactive.
 
 Resets
 ------

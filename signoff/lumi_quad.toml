@@ -65,3 +65,11 @@ reason = "every partition register is 16 bits wide or less, and the interface ig
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no synchronizer or reset of its own to bypass; the top applies test mode to the reset it sends"
+
+# POWER
+# Power is taken over the first workload run's steady window, crossings in the operation case from after the set-up
+# and the first clear to before the read-out. The second workload run keeps its busier traffic for throughput.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -5,3 +5,11 @@ design = "design.json"
 synth = "build/lumi_top/synth/lumi_top.v"
 def = "build/lumi_top/results/6_final.def"
 gds = "build/lumi_top/results/6_final_filled.gds"
+
+# POWER
+# Power is taken over the workload run's steady window, one integration period of traffic in operation from the
+# first period's PERIOD_READY interrupt to the second's, without the configuration, clears and read-out. Each
+# partition enters at its own run's figure over its own steady window.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

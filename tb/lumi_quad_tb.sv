@@ -189,21 +189,82 @@ module lumi_quad_tb;
   bit        host_done = 0;
   bit        traffic_done = 0;
 
+  // WORKLOAD STATISTICS
+  // Over the operation workload's steady window: increments that land in the word of the channel's previous
+  // increment, and hits per crossing
+  bit     measuring = 0;
+  longint measured_crossings = 0;
+  longint measured_hits = 0;
+  longint same_word[4] = '{0, 0, 0, 0};
+  int     last_word[4] = '{-1, -1, -1, -1};
+
+  function automatic void note_crossing(crossing_t crossing, summary_t summary);
+    for (int k = 0; k < 4; k++) begin
+      int word = 256 * int'(crossing.buffer) + int'(histogram_bin(model.energy(k, crossing.code), model.hist_shift));
+      if (measuring) begin
+        if (word == last_word[k])
+          same_word[k]++;
+        measured_hits += summary.hits[k];
+      end
+      last_word[k] = word;
+    end
+    if (measuring)
+      measured_crossings++;
+  endfunction
+
+  // Between crossings smp_buffer carries the top's active buffer. It turns to the buffer of the next queued
+  // crossing one cycle or more before that crossing, as the top's does, or to swap_buffer with no crossing after
+  // it once the queue is empty and swap_after cycles have passed since the last crossing.
+  bit        top_buffer = 0;
+  bit        swap_request = 0;
+  bit        swap_buffer = 0;
+  int        swap_after = 1;
+  longint    notice_cycle = 0;      // first cycle in which smp_buffer carried top_buffer
+
+  // The operation workload drives the inputs between crossings as the top does, with smp_code and smp_next
+  // held by its alignment registers and smp_clear_buffer at its inactive buffer. Other runs drive random values
+  // there, which the partition must ignore.
+  bit        top_inputs = 0;
+
+  function automatic void set_top_buffer(bit buffer);
+    if (buffer != top_buffer) begin
+      top_buffer = buffer;
+      notice_cycle = cycle;
+      model.active_buffer = buffer;
+    end
+  endfunction
+
   always @(posedge clk_core) begin
     crossing_t next_crossing;
+    summary_t  summary;
     cycle = cycle + 1;
     if (since_crossing < 1000)
       since_crossing = since_crossing + 1;
     smp_valid <= 1'b0;
-    smp_code <= random_word();
-    smp_next <= random_word();
-    smp_buffer <= random(2);
-    if (rst_n && !hold_crossings && crossing_queue.size() != 0 && since_crossing >= crossing_queue[0].gap) begin
+    if (!top_inputs) begin
+      smp_code <= random_word();
+      smp_next <= random_word();
+    end
+
+    // the top's sequence holds smp_buffer at 0 in either reset
+    if (!rst_n || smp_dp_clear) begin
+      top_buffer = 0;
+      swap_request = 0;
+    end else if (crossing_queue.size() != 0 && !hold_crossings) begin
+      if (crossing_queue[0].buffer != top_buffer)
+        set_top_buffer(crossing_queue[0].buffer);
+    end else if (swap_request && since_crossing >= swap_after) begin
+      set_top_buffer(swap_buffer);
+      swap_request = 0;
+    end
+    smp_buffer <= top_buffer;
+
+    if (rst_n && !smp_dp_clear && !hold_crossings && crossing_queue.size() != 0 &&
+        since_crossing >= crossing_queue[0].gap && cycle != notice_cycle) begin
       next_crossing = crossing_queue.pop_front();
       smp_valid <= 1'b1;
       smp_code <= next_crossing.code;
       smp_next <= next_crossing.next;
-      smp_buffer <= next_crossing.buffer;
       if (since_crossing == 2 && next_crossing.buffer == previous_crossing.buffer) begin
         for (int k = 0; k < 4; k++)
           if (histogram_bin(model.energy(k, next_crossing.code), model.hist_shift) ==
@@ -212,7 +273,9 @@ module lumi_quad_tb;
       end
       since_crossing = 0;
       previous_crossing = next_crossing;
-      expected.push_back('{cycle, model.crossing(next_crossing.code, next_crossing.next, next_crossing.buffer), 1'b0});
+      summary = model.crossing(next_crossing.code, next_crossing.next, next_crossing.buffer);
+      note_crossing(next_crossing, summary);
+      expected.push_back('{cycle, summary, 1'b0});
       crossings_sent++;
     end
   end
@@ -277,6 +340,7 @@ module lumi_quad_tb;
   logic [31:0] seen_rdata;
   bit          read_outstanding = 0;
   bit          write_outstanding = 0;
+  longint      accept_cycle = 0;      // cycle whose closing edge took the last read address
 
   wire [40:0] bus_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                              s_axi_rvalid, s_axi_rresp, s_axi_rdata};
@@ -305,6 +369,8 @@ module lumi_quad_tb;
     seen_rvalid = s_axi_rvalid;
     seen_rresp = s_axi_rresp;
     seen_rdata = s_axi_rdata;
+    if (rst_n && axi_phase && s_axi_arvalid && s_axi_arready)
+      accept_cycle = cycle;
   end
 
   // BUS MASTER
@@ -526,6 +592,44 @@ module lumi_quad_tb;
       fail($sformatf("histogram read %s answered after %0d bus edges", reason, edges));
   endtask
 
+  // Histogram read of the buffer that the last swap finished. With cycle 0 the first in which smp_buffer
+  // carried the new buffer, a read accepted before cycle 11 is either refused at once or gives the final count, and
+  // one accepted in cycle 11 or later gives the final count.
+  localparam int SWAP_BOUND = 11;
+
+  bit [31:0] swap_accepts = '0;      // accept cycles 0 to 31 met by these reads
+  int        swap_refusals = 0;
+
+  task automatic check_after_swap(bit buffer, int k, int bin, string label);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          edges;
+    bit          aborted;
+    longint      accepted;
+    string       where;
+    axi_read(histogram_address(buffer, k, bin), data, response, edges, aborted);
+    if (aborted)
+      return;
+    if (top_buffer == buffer)
+      fail($sformatf("%s: buffer %0d is the active one", label, buffer));
+    accepted = accept_cycle - notice_cycle;
+    where = $sformatf("%s: read of buffer %0d channel %0d bin %0d accepted in cycle %0d after the swap: ", label,
+                      buffer, k, bin, accepted);
+    if (accepted >= 0 && accepted < 32)
+      swap_accepts[accepted] = 1'b1;
+    if (accepted < SWAP_BOUND && response !== RESP_OKAY) begin
+      model.blocked_read = 1;
+      swap_refusals++;
+      if (response !== RESP_SLVERR || data !== 32'd0)
+        fail({where, $sformatf("%0d response %0d, wanted SLVERR and zero or OKAY and the count", data, response)});
+      else if (edges > ONCE_EDGES)
+        fail($sformatf("%s: refused read accepted in cycle %0d after the swap answered after %0d bus edges", label,
+                       accepted, edges));
+    end else if (response !== RESP_OKAY || data !== model.count(buffer, k, bin)) begin
+      fail({where, $sformatf("%0d response %0d, model %0d", data, response, model.count(buffer, k, bin))});
+    end
+  endtask
+
   // BLOCKED_READ is cleared afterwards by writing 1 to it
   task automatic check_blocked_flag(bit wanted);
     logic [31:0] status;
@@ -572,6 +676,7 @@ module lumi_quad_tb;
         gap = burst_recovering ? 3 : 2;
       end
       "slow":      gap = 3;
+      "limit":     gap = 2;
       default: begin
         gap = random_range(2, 3);
         if (gap_drift <= -8)
@@ -627,6 +732,15 @@ module lumi_quad_tb;
       queue_crossing(current_codes, next, current_buffer, next_gap(cadence));
       current_codes = next;
     end
+  endtask
+
+  // Swap with no crossing after it, after cycles since the last crossing, once the queued crossings are sent
+  task automatic swap_without_crossing(bit buffer, int after = 1);
+    swap_after = after;
+    swap_buffer = buffer;
+    swap_request = 1;
+    while (swap_request)
+      @(posedge clk_core);
   endtask
 
   // All queued crossings sent and their summaries out
@@ -726,7 +840,7 @@ module lumi_quad_tb;
     model.clear_buffer(buffer);
     step();
     smp_clear_start = 1'b0;
-    smp_clear_buffer = random(2);
+    smp_clear_buffer = top_inputs ? !top_buffer : random(2);
   endtask
 
   // Poll until CLEAR_BUSY falls, with reads of the cleared buffer between polls if asked. Such a read may
@@ -792,8 +906,192 @@ module lumi_quad_tb;
 
   // TESTS
 
-  // Sustained crossings with swaps; the host reads back each finished buffer and clears it during traffic
-  task automatic test_workload();
+  // OPERATION SOURCE
+  // Pedestal-level codes with pulses in the filled bunches of the orbit and their tails in the next crossing,
+  // as the top bench's workload source makes them. It has a generator of its own, so that the codes do not
+  // depend on how long the partition takes to answer the bus.
+  longint unsigned source_state;
+  int              source_bunch = 0;
+  int              source_pedestal[4];
+  int              source_noise[4];
+  int              source_tail[4];
+  int              source_pulse[4];
+  int              source_amplitude[4];
+  int              source_carry[4];
+
+  function automatic int source_range(int low, int high);
+    source_state ^= source_state << 13;
+    source_state ^= source_state >> 7;
+    source_state ^= source_state << 17;
+    return low + int'((source_state >> 11) % longint'(high - low + 1));
+  endfunction
+
+  function automatic bit filled_bunch(int bunch);
+    return ((bunch % 48) < 14 && bunch < 3300) || bunch == 3400 || bunch == 3452;
+  endfunction
+
+  function automatic logic [31:0] operation_codes();
+    logic [31:0] codes;
+    for (int k = 0; k < 4; k++) begin
+      int charge = source_pedestal[k] + source_range(-source_noise[k], source_noise[k]) + source_carry[k];
+      source_carry[k] = 0;
+      if (filled_bunch(source_bunch) && source_range(0, 99) < source_pulse[k]) begin
+        int amplitude = source_range(60, source_amplitude[k]);
+        charge += amplitude;
+        source_carry[k] = amplitude * (source_tail[k] + source_range(-6, 6)) / 100;
+      end else if (source_range(0, 999) < 6) begin
+        int amplitude = source_range(60, source_amplitude[k]);
+        charge += amplitude;
+        source_carry[k] = amplitude * 160 / 100;
+      end
+      if (charge < 0)
+        charge = 0;
+      if (charge > 952)
+        charge = 952;
+      codes[8*k +: 8] = charge_code(charge);
+    end
+    source_bunch = (source_bunch == BUNCHES - 1) ? 0 : source_bunch + 1;
+    return codes;
+  endfunction
+
+  task automatic send_operation(int count);
+    logic [31:0] next;
+    for (int i = 0; i < count; i++) begin
+      next = operation_codes();
+      queue_crossing(current_codes, next, current_buffer, next_gap("alternate"));
+      current_codes = next;
+    end
+  endtask
+
+  // Quadrant 0 of the top bench's workload: HIST_SHIFT 8, WINDOW 3 to 28, pedestals of 20 to 90 with the
+  // register within one of the level, gains of 1.0 to 1.5, thresholds of 10 to 150
+  localparam int OPERATION_SHIFT = 8;
+
+  task automatic configure_operation(int unsigned seed);
+    source_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+    for (int k = 0; k < 4; k++) begin
+      source_pedestal[k] = source_range(20, 90);
+      source_noise[k] = source_range(1, 4);
+      source_tail[k] = source_range(10, 70);
+      source_pulse[k] = source_range(14, 32);
+      source_amplitude[k] = source_range(300, 700);
+      source_carry[k] = 0;
+      write_register(PEDESTAL_BASE + 4 * k, source_pedestal[k] + source_range(-1, 1));
+      write_register(GAIN_BASE + 4 * k, source_range(16, 24));
+      write_register(THRESHOLD_BASE + 4 * k, source_range(10, 150));
+    end
+    write_register(WINDOW, {18'd0, 6'd28, 2'd0, 6'd3});
+    write_register(HIST_SHIFT, OPERATION_SHIFT);
+  endtask
+
+  // Operation case: a crossing every 2.5 cycles with no dead time, codes held between crossings. A warm-up
+  // period is read out and released during the next one, then the steady window runs one orbit of crossings
+  // with the bus idle and ends at the swap, after which the window's buffer is read out.
+  localparam int WINDOW_CROSSINGS = BUNCHES;
+
+  task automatic operation_workload(int unsigned seed);
+    int     clear_cycles;
+    longint window_start;
+    longint window_end;
+    longint window_target = 0;
+    longint window_sent;
+    longint same_total;
+    startup();
+    configure_operation(seed);
+    top_inputs = 1;
+    smp_clear_buffer = 1'b1;
+    current_buffer = 0;
+    host_done = 0;
+    traffic_done = 0;
+    fork
+      begin
+        send_operation(1200);
+        current_buffer = 1;
+        while (!host_done)
+          send_operation(1);
+        send_operation(WINDOW_CROSSINGS);
+        window_target = crossings_sent + crossing_queue.size();
+        current_buffer = 0;
+        while (!traffic_done)
+          send_operation(1);
+      end
+      begin
+        // warm-up period read out and released during the next one
+        while (top_buffer != 1)
+          @(posedge clk_core);
+        repeat (40)
+          @(posedge clk_core);
+        check_buffer(0, 2);
+        check_refused(1, random(4), random(BINS), "of the active buffer");
+        check_blocked_flag(1);
+        start_clear(0);
+        wait_clear(0, 0, clear_cycles);
+
+        // steady window
+        window_start = cycle;
+        window_sent = crossings_sent;
+        measuring = 1;
+        $display("FIGURE workload_start_ns %0d", longint'($realtime));
+        host_done = 1;
+        wait (window_target != 0 && crossings_sent >= window_target);
+        measuring = 0;
+        window_end = cycle;
+        window_sent = crossings_sent - window_sent;
+        $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+        // read-out of the window's buffer during the next period
+        repeat (40)
+          @(posedge clk_core);
+        check_buffer(1, 4);
+        check_refused(0, random(4), random(BINS), "of the active buffer");
+        check_blocked_flag(1);
+        start_clear(1);
+        wait_clear(1, 1, clear_cycles);
+        check_buffer(1, 2);
+        traffic_done = 1;
+      end
+    join
+    drain();
+    current_buffer = 1;
+    send_operation(3);
+    drain();
+    check_buffer(0, 4);
+
+    // figures of the window
+    same_total = 0;
+    for (int k = 0; k < 4; k++) begin
+      same_total += same_word[k];
+      $display("workload: channel %0d, %0d of %0d increments in the word of its previous increment (%0d%%)", k,
+               same_word[k], measured_crossings, same_word[k] * 100 / measured_crossings);
+      if (same_word[k] * 100 < 76 * measured_crossings || same_word[k] * 100 > 92 * measured_crossings)
+        fail($sformatf("workload: channel %0d has %0d of %0d increments in its previous word, outside 76%% to 92%%",
+                       k, same_word[k], measured_crossings));
+    end
+    $display("workload: HIST_SHIFT %0d, window %0d cycles, %0d crossings, %0d hits", OPERATION_SHIFT,
+             window_end - window_start, measured_crossings, measured_hits);
+    $display("FIGURE workload_same_bin_per_1000 %0d", same_total * 1000 / (4 * measured_crossings));
+    $display("FIGURE workload_hits_per_1000_crossings %0d", measured_hits * 1000 / measured_crossings);
+    $display("FIGURE crossings_per_1000_cycles %0d", window_sent * 1000 / (window_end - window_start));
+    if (measured_hits * 1000 < 150 * measured_crossings || measured_hits * 1000 > 350 * measured_crossings)
+      fail($sformatf("workload: %0d hits in %0d crossings, outside 0.15 to 0.35 a crossing", measured_hits,
+                     measured_crossings));
+  endtask
+
+  // The operation traffic gives the power figures, the busy traffic the throughput
+  task automatic test_workload(int unsigned seed);
+    string traffic = "operation";
+    void'($value$plusargs("traffic=%s", traffic));
+    if (traffic == "operation")
+      operation_workload(seed);
+    else if (traffic == "busy")
+      busy_workload();
+    else
+      fail($sformatf("unknown traffic %s", traffic));
+  endtask
+
+  // Sustained crossings at random 2 and 3 cycle spacing with swaps; the host reads back each finished buffer
+  // and clears it during traffic
+  task automatic busy_workload();
     int        clear_cycles;
     longint    traffic_start;
     longint    traffic_end;
@@ -882,9 +1180,63 @@ module lumi_quad_tb;
     $display("phase case %s phase %0d corrected %0d", name, wanted_phase, corrected);
   endtask
 
+  // PHASE_TABLE read, answered within the bound of a histogram read
+  int max_table_edges = 0;
+
+  task automatic check_table(int k, int p);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          edges;
+    bit          aborted;
+    axi_read(PHASE_TABLE_BASE + 'h100 * k + 4 * p, data, response, edges, aborted);
+    if (aborted)
+      return;
+    if (edges > max_table_edges)
+      max_table_edges = edges;
+    if (response !== RESP_OKAY || data !== model.phase_table[k][p])
+      fail($sformatf("PHASE_TABLE[%0d][%0d]: 0x%08x response %0d, model 0x%08x", k, p, data, response,
+                     model.phase_table[k][p]));
+    else if (edges > SLOT_WAIT_EDGES)
+      fail($sformatf("PHASE_TABLE[%0d][%0d] answered after %0d bus edges", k, p, edges));
+  endtask
+
+  // Every table entry read with no crossing, then between crossings 2 cycles apart
+  task automatic test_table_reads();
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < TABLE_ENTRIES; p++)
+        write_register(PHASE_TABLE_BASE + 'h100 * k + 4 * p, (5 * p + 17 * k + 3) % 64);
+    write_register(WINDOW, 'h2A10);
+    repeat (20)
+      @(posedge clk_core);
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < TABLE_ENTRIES; p++)
+        check_table(k, p);
+
+    host_done = 0;
+    traffic_done = 0;
+    fork
+      begin
+        while (!host_done)
+          send_stream(16, "limit");
+        traffic_done = 1;
+      end
+      begin
+        repeat (20)
+          @(posedge clk_core);
+        for (int k = 0; k < 4; k++)
+          for (int p = 0; p < TABLE_ENTRIES; p++)
+            check_table(k, p);
+        host_done = 1;
+      end
+    join
+    drain();
+    $display("FIGURE table_read_edges %0d", max_table_edges);
+  endtask
+
   task automatic test_phase();
     int energy;
     startup();
+    test_table_reads();
     for (int k = 0; k < 4; k++)
       for (int p = 0; p < TABLE_ENTRIES; p++)
         write_register(PHASE_TABLE_BASE + 'h100 * k + 4 * p, (5 * p + 7) % 64);
@@ -1051,21 +1403,20 @@ module lumi_quad_tb;
     test_in_flight();
   endtask
 
-  // Reads of the buffer just left, 0 to 14 cycles after the swap, while its last increments may be in flight.
-  // Each must be refused or give the final count, never a count that misses an increment.
+  // Reads of the buffer just left, 0 to 14 cycles after a swap with crossings going on. Before the bound each must
+  // be refused or give the final count, from it on the final count, and the reads made while the last crossing's
+  // increments are surely in flight must include a refusal.
   task automatic test_in_flight();
     logic [31:0] code;
-    logic [31:0] data;
-    logic [1:0]  response;
-    int          edges;
-    bit          aborted;
-    int          refused = 0;
+    int          refused = swap_refusals;
     longint      target;
     bit          left;
+    int          k;
     for (int k = 0; k < 4; k++)
       code[8*k +: 8] = charge_code(60 + 200 * k);
     for (int delay = 0; delay < 15; delay++) begin
       left = delay % 2;
+      k = delay % 4;
       drain();
       target = crossings_sent + 7;
       for (int i = 0; i < 6; i++)
@@ -1074,21 +1425,229 @@ module lumi_quad_tb;
       wait (crossings_sent == target);
       repeat (delay)
         @(posedge clk_core);
-      axi_read(histogram_address(left, delay % 4, histogram_bin(model.energy(delay % 4, code), model.hist_shift)),
-               data, response, edges, aborted);
-      if (response === RESP_SLVERR && data === 32'd0) begin
-        refused++;
-        model.blocked_read = 1;
-      end else if (response !== RESP_OKAY ||
-                   data !== model.count(left, delay % 4, histogram_bin(model.energy(delay % 4, code), model.hist_shift)))
-        fail($sformatf("read %0d cycles after a swap: %0d response %0d, model %0d", delay, data, response,
-                       model.count(left, delay % 4, histogram_bin(model.energy(delay % 4, code), model.hist_shift))));
+      check_after_swap(left, k, histogram_bin(model.energy(k, code), model.hist_shift),
+                       "read with crossings after a swap");
       drain();
     end
+    refused = swap_refusals - refused;
     $display("reads refused right after a swap: %0d of 15", refused);
     if (refused == 0)
       fail("no read was refused while increments of its buffer were in flight");
     check_blocked_flag(refused != 0);
+  endtask
+
+  // PERIODS
+  // Codes for the period cases at HIST_SHIFT 4, pedestal 0 and gain 1.0, one bin for each charge
+  function automatic logic [31:0] charge_codes(int charge_0, int charge_1, int charge_2, int charge_3);
+    return {charge_code(charge_3), charge_code(charge_2), charge_code(charge_1), charge_code(charge_0)};
+  endfunction
+
+  // Every filled bin of the finished buffer and two empty ones a channel, then its clear as a release would
+  // start it
+  task automatic read_and_release(bit buffer, string label);
+    int clear_cycles;
+    int bin;
+    read_back_after_swap(buffer, label);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 2; i++) begin
+        bin = random(BINS);
+        if (model.count(buffer, k, bin) == 0)
+          check_after_swap(buffer, k, bin, label);
+      end
+    start_clear(buffer);
+    wait_clear(buffer, 0, clear_cycles);
+  endtask
+
+  // Swaps with the crossings stopped after them, as the top gives after a link error right after the orbit
+  // start that ends a period. The finished buffer is read once at a swept delay, where the bound decides between
+  // a refusal and the final count, and then read back whole and released.
+  task automatic test_swap_stopped();
+    logic [31:0] run_code;
+    logic [31:0] last_code;
+    logic [31:0] status;
+    bit          finished;
+    int          k;
+    int          bin;
+    int          refusals;
+    int          clear_cycles;
+    for (int round = 0; round < 32; round++) begin
+      finished = top_buffer;
+      refusals = swap_refusals;
+      k = round % 4;
+      run_code = charge_codes(30 + 16 * round, 200 + 16 * (round % 8), 60 + 80 * (round % 4), 900 - 16 * round);
+      last_code = charge_codes(700 - 16 * round, 40 + 16 * (round % 10), 500 + 16 * (round % 5), 100 + 16 * round);
+      for (int i = 0; i < 10; i++)
+        queue_crossing(run_code, run_code, finished, next_gap("alternate"));
+      for (int i = 0; i < 4; i++)
+        queue_crossing(last_code, last_code, finished, 2);
+      bin = histogram_bin(model.energy(k, last_code), model.hist_shift);
+      if (round < 8) begin
+        // read started as the last crossing goes out, accepted around the swap
+        fork
+          swap_without_crossing(!finished, 1 + round % 2);
+          begin
+            while (crossing_queue.size() > 1)
+              @(posedge clk_core);
+            repeat (round / 2)
+              @(posedge clk_core);
+            check_after_swap(finished, k, bin, "swap with crossings stopped");
+          end
+        join
+      end else begin
+        swap_without_crossing(!finished, 1 + round % 2);
+        repeat (round / 2 - 4)
+          @(posedge clk_core);
+        check_after_swap(finished, k, bin, "swap with crossings stopped");
+      end
+      check_after_swap(finished, 3 - k, histogram_bin(model.energy(3 - k, last_code), model.hist_shift),
+                       "swap with crossings stopped, second read");
+      read_back_after_swap(finished, "finished buffer read back after a swap with crossings stopped");
+      read_status(status);
+      if (status[3] !== !finished)
+        fail($sformatf("QUAD_STATUS.ACTIVE_BUFFER %b after a swap to %b with no crossing", status[3], !finished));
+      check_blocked_flag(swap_refusals != refusals);
+      start_clear(finished);
+      wait_clear(finished, 0, clear_cycles);
+    end
+
+    // an empty period, as the top gives until the next period starts after a link error
+    finished = top_buffer;
+    repeat (200)
+      @(posedge clk_core);
+    swap_without_crossing(!finished, 1);
+    repeat (12)
+      @(posedge clk_core);
+    for (int i = 0; i < 8; i++)
+      check_after_swap(finished, i % 4, random(BINS), "empty period");
+
+    // every accept cycle on both sides of the bound met
+    $display("swap reads accepted in cycles %b after the swap (bit n for cycle n)", swap_accepts);
+    if (swap_accepts[SWAP_BOUND + 3 : SWAP_BOUND - 3] !== '1)
+      fail("swap reads did not meet every accept cycle from 8 to 14 after the swap");
+  endtask
+
+  // Both channels of each SRAM in one bin for 255, 256, 257 and 512 crossings, then in another bin 2 cycles
+  // later, in mid-period and across swaps
+  task automatic test_same_bin_runs();
+    logic [31:0] code;
+    bit          buffer = top_buffer;
+    int          lengths[4] = '{255, 256, 257, 512};
+    for (int set = 0; set < 4; set++) begin
+      int first = lengths[set];
+      int second = lengths[3 - set];
+      for (int i = 0; i < 6; i++)
+        queue_crossing(charge_codes(40, 40, 40, 40), '0, buffer, 3);
+      for (int i = 0; i < 520; i++) begin
+        code[15:0] = {2{charge_code((i < first) ? 100 + 16 * set : 300 + 16 * set)}};
+        code[31:16] = {2{charge_code((i < second) ? 500 + 16 * set : 700 + 16 * set)}};
+        queue_crossing(code, code, buffer, (set % 2 == 0 || i == first || i == second) ? 2 : next_gap("alternate"));
+      end
+    end
+
+    // a run of 255 ends the period; the next crossing, 2 cycles later, is in the same bin of the other buffer,
+    // and a run of 256 there goes on into another bin
+    for (int i = 0; i < 255; i++)
+      queue_crossing(charge_codes(900, 900, 260, 260), '0, buffer, 2);
+    for (int i = 0; i < 256; i++)
+      queue_crossing(charge_codes(900, 900, 260, 260), '0, !buffer, 2);
+    for (int i = 0; i < 4; i++)
+      queue_crossing(charge_codes(600, 600, 120, 120), '0, !buffer, 2);
+    drain_to_bound();
+    read_and_release(buffer, "runs in one bin, mid-period and ending at a swap");
+
+    // a run of 256 ends the next period and goes on for 128 crossings in the same bin of the other buffer
+    for (int i = 0; i < 256; i++)
+      queue_crossing(charge_codes(420, 420, 840, 840), '0, !buffer, 2);
+    for (int i = 0; i < 128; i++)
+      queue_crossing(charge_codes(420, 420, 840, 840), '0, buffer, 2);
+    queue_crossing(charge_codes(80, 80, 80, 80), '0, buffer, 2);
+    drain_to_bound();
+    read_and_release(!buffer, "runs in one bin from a swap and up to the next");
+    swap_without_crossing(!buffer, 2);
+    drain_to_bound();
+    read_and_release(buffer, "run in one bin across a swap");
+  endtask
+
+  // Every filled bin of the buffer that the last swap finished
+  task automatic read_back_after_swap(bit buffer, string label);
+    int filled[$];
+    for (int k = 0; k < 4; k++) begin
+      model.filled_bins(buffer, k, filled);
+      foreach (filled[i])
+        check_after_swap(buffer, k, filled[i], label);
+    end
+  endtask
+
+  // Wait until the queue is sent and the last swap is past its read bound
+  task automatic drain_to_bound();
+    while (crossing_queue.size() != 0 || cycle < notice_cycle + SWAP_BOUND + 2)
+      @(posedge clk_core);
+  endtask
+
+  // One bin at every crossing of a whole period, then smp_dp_clear in the middle of a run in one bin
+  task automatic test_whole_period();
+    logic [31:0] code = charge_codes(333, 333, 777, 150);
+    bit          buffer = !top_buffer;
+    longint      released;
+    int          count;
+
+    // the period starts at a swap and ends at the next one, with crossings on both sides
+    for (int i = 0; i < 2000; i++)
+      queue_crossing(code, code, buffer, next_gap("alternate"));
+    for (int i = 0; i < 3; i++)
+      queue_crossing(code, code, !buffer, 2);
+    drain_to_bound();
+    for (int k = 0; k < 4; k++)
+      if (model.count(buffer, k, histogram_bin(model.energy(k, code), model.hist_shift)) != 2000)
+        fail($sformatf("whole period: model holds %0d counts of channel %0d",
+                       model.count(buffer, k, histogram_bin(model.energy(k, code), model.hist_shift)), k));
+    read_and_release(buffer, "one bin for a whole period");
+
+    // smp_dp_clear in the middle of a run in one bin, at either phase of the crossings
+    for (int round = 0; round < 2; round++) begin
+      fork
+        for (int i = 0; i < 400; i++)
+          queue_crossing(code, code, top_buffer, (round == 0) ? 2 : next_gap("alternate"));
+        begin
+          repeat (300 + 7 * round)
+            @(posedge clk_core);
+          pulse_dp_clear();
+        end
+      join_any
+      wait (smp_dp_clear === 1'b0);
+      disable fork;
+      crossing_queue.delete();
+      released = cycle;
+      wait_init(released);
+
+      // the next period, in buffer 0 after the clear, counts from zero, and buffer 1 stays empty
+      count = 300 + 211 * round;
+      for (int i = 0; i < count; i++)
+        queue_crossing(code, code, 0, next_gap("alternate"));
+      swap_without_crossing(1, 1 + round);
+      drain_to_bound();
+      for (int k = 0; k < 4; k++)
+        if (model.count(0, k, histogram_bin(model.energy(k, code), model.hist_shift)) != count)
+          fail($sformatf("period after smp_dp_clear: model holds %0d counts of channel %0d",
+                         model.count(0, k, histogram_bin(model.energy(k, code), model.hist_shift)), k));
+      read_and_release(0, "period after smp_dp_clear in a run in one bin");
+      swap_without_crossing(0, 1);
+      drain_to_bound();
+      for (int k = 0; k < 4; k++)
+        check_count(1, k, histogram_bin(model.energy(k, code), model.hist_shift));
+      read_and_release(1, "empty period after smp_dp_clear");
+    end
+  endtask
+
+  task automatic test_periods();
+    startup();
+    write_register(HIST_SHIFT, 4);
+    write_register(WINDOW, 'h2810);
+    for (int k = 0; k < 4; k++)
+      write_register(THRESHOLD_BASE + 4 * k, 200 * k);
+    test_swap_stopped();
+    test_same_bin_runs();
+    test_whole_period();
   endtask
 
   // Reads during smp_dp_clear, the init clear and a buffer clear are refused at once and leave counts intact
@@ -1642,10 +2201,11 @@ module lumi_quad_tb;
       stream_tail[k] = 0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":       test_workload();
+      "workload":       test_workload(seed);
       "phase":          test_phase();
       "forward":        test_forward();
       "readout":        test_readout();
+      "periods":        test_periods();
       "blocked":        test_blocked();
       "reset_rst":      test_reset_rst();
       "reset_dp":       test_reset_dp();
