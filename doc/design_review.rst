@@ -3,7 +3,7 @@ Glauconite-LUMI design review
 
 The architecture was reviewed against the requirements before design work started. Every fault was shown with a
 concrete failing case, and the architecture was changed to remove it. R1 to R11 come from the first review, R12 to
-R16 from a second review of the changed architecture, E1 to E4 from a review of the ECO resources of release 1.1, and M1 to M3 from a review of the first metal-only change (release 1.1.1). Section names refer to the Glauconite-LUMI specification and
+R16 from a second review of the changed architecture, E1 to E4 from a review of the ECO resources of release 1.1, M1 to M3 from a review of the first metal-only change (release 1.1.1), and P1 to P6 from a review of revision 2 and the power recovery that follows it (releases 1.2 and 1.3). Section names refer to the Glauconite-LUMI specification and
 the Glauconite-LUMI interface.
 
 .. list-table::
@@ -209,3 +209,55 @@ the Glauconite-LUMI interface.
        flops outside the chains.
      - ``make scan-sim-eco1`` and ``check-eco1-spares`` on the changed top name the ``FIFO_ERROR`` flop and the
        link fault copy as functional flops outside the chains.
+   * - P1
+     - A marker error is found at the orbit start, where a period ends, so a link error there drops the first
+       crossing of the new period and the period accumulates nothing. The partition took its active buffer from
+       valid crossings alone, kept the finished buffer active, refused every histogram read of it for a whole period,
+       and the forced clear at the next swap erased it unread.
+     - serious
+     - Revision 2: ``smp_buffer`` carries the top's active buffer in every cycle without a crossing, and the partition
+       takes its active buffer from it in every cycle. Reads of the finished buffer are answered from 11 cycles after
+       ``smp_buffer`` changes (interface, section Partition registers). No port is added.
+     - Top bench ``swapstop`` (a wrong marker and a FIFO underflow after a swap) and the partition bench's swap with
+       crossings stopped, both failing on the release 1.1.1 RTL and passing on revision 2.
+   * - P2
+     - ``PHASE_TABLE`` reads borrow lane stage E in a cycle without a crossing. A clock enable on stage E's valid
+       alone would return the last crossing's phase, or 0, with ``OKAY``.
+     - serious
+     - For release 1.3: stage E's phase register also loads in the bus's table-read slot.
+     - Partition bench: every entry of every channel read with no traffic and between crossings 2 cycles apart,
+       in the benches frozen at release 1.2.
+   * - P3
+     - With pending increments (release 1.3), crossing 256 of one bin writes back 255 and leaves one pending, and
+       crossing 257 of another bin 2 cycles later makes port A read the word on the edge that port B writes it. The
+       SRAM returns the old word and 255 counts are lost.
+     - serious
+     - For release 1.3: a crossing that would fill the count writes back with its own increment included and leaves
+       nothing pending. The wrapper's collision assertion stays.
+     - Partition bench: both channels of one SRAM on one bin for 255 and 256 crossings, then another bin 2 cycles
+       later, in mid-period and across a swap, counts exact.
+   * - P4
+     - Power analysis counts an SRAM access when the read or write enable and the macro enable are both high and takes
+       their duties as independent. With the enables driven together it counted the product of two duties: 8.82 mW
+       for a partition's two SRAMs against 13.64 mW counted from the accesses.
+     - serious
+     - Revision 2 starts each access with the macro enable alone and ties the read and write enables (two-port:
+       port A's read enable and port B's write enable high; single-port: read enable the inverse of write enable).
+     - Revision 2's power runs: the SRAM figure against our own count of accesses times the Liberty energies
+       (``runs/power_2.rst``).
+   * - P5
+     - The top's steady window added each partition at its whole-run figure, with the clears, set-up and read-out
+       gaps at 0.306 crossings per cycle, and the chip figure held about 7.2 mW of bidirectional-pad power that the
+       chip does not draw.
+     - minor
+     - The partition bench's workload run follows the operation case and prints its steady window, and power is
+       taken over the windows at both levels in the release configurations. The chip figure is quoted with the pad
+       correction beside it.
+     - Revision 2's power runs at both levels over their windows (``runs/power_2.rst``).
+   * - P6
+     - The benches were said to drive and observe the ports alone, the SRAM preloads excepted, but the partition
+       preload finds its SRAMs under ``g_pair[0]`` and ``g_pair[1]`` with this RTL's word map, and the top's ``wrap``
+       run writes ``u_sequence.period_number``.
+     - minor
+     - The exceptions are listed with the names they rely on, and later releases keep those names.
+     - The verification notes, section Reaches into the design.

@@ -18,14 +18,23 @@ cycles.
 
    * - run
      - what it checks
-   * - ``workload`` (two seeds)
+   * - ``workload`` (seed 1)
+     - the operation case for power: crossings 2 and 3 cycles apart in turn, codes held between crossings,
+       quadrant 0's settings of the chip bench's workload, a one-orbit steady window, then read-out
+   * - ``workload`` (seed 2, ``+traffic=busy``)
      - sustained crossings at random 2 and 3 cycle spacing, four swaps, histogram reads during traffic, buffer clears
    * - ``phase``
-     - the design review's phase cases (400, -2), (200, 0), (0, 0), (-3, 50), (952, 1), divider edges, every gain bit
+     - the design review's phase cases (400, -2), (200, 0), (0, 0), (-3, 50), (952, 1), divider edges, every gain
+       bit, and every ``PHASE_TABLE`` entry read with no traffic and between crossings 2 cycles apart
    * - ``forward``
      - every channel in one bin at the 2,3 spacing, counts past 2^15, forwarded and SRAM-read increments
    * - ``readout``
-     - reads of the inactive buffer during bursts of 2-cycle crossings, refusals just after a swap
+     - reads of the inactive buffer during bursts of 2-cycle crossings, reads 0 to 14 cycles after a swap with
+       crossings going on
+   * - ``periods``
+     - 32 swaps with crossings stopped after them, the finished buffer read over the bound; runs of 255, 256, 257
+       and 512 crossings in one bin by both channels of an SRAM, then another bin 2 cycles later, in mid-period and
+       across swaps; one bin at every crossing of a 2,000-crossing period; ``smp_dp_clear`` in a one-bin run
    * - ``blocked``
      - reads during the clear after reset, during ``smp_dp_clear`` and during a buffer clear
    * - ``reset_rst``, ``reset_dp``, ``reset_transfer``, ``reset_random``
@@ -37,6 +46,45 @@ cycles.
      - counts 3 short of a carry into bits 25, 26 and 31, or of the wrap at 2^32, written into both SRAMs, then six
        increments of each, forwarded at 2-cycle spacing in buffer 0 and read from the SRAM at 3-cycle spacing in
        buffer 1
+
+The bench drives ``smp_buffer`` as the top does: the crossing's buffer while ``smp_valid`` is high and the top's
+active buffer in every other cycle, which turns to a new buffer one cycle or more before that buffer's first
+crossing, or with no crossing after it, as after a link error right after the orbit start that ends a period. Both
+resets hold it at 0.
+
+The ``periods`` run covers design review findings P1 and P3. It counts cycle 0 as the first with the new buffer on
+``smp_buffer`` and measures at the ports the cycle in which each histogram read is accepted. A read of the finished
+buffer accepted before cycle 11 must be refused at once or give the final count, and one accepted later must give
+the final count. In 32 swaps with the crossings stopped after them we sweep a read of the last crossing's bin over
+accept cycles 0 to 25, then read every filled bin of the finished buffer, check ``ACTIVE_BUFFER`` and that
+``BLOCKED_READ`` is set exactly when a read was refused, and clear the buffer as a release would. The run fails
+unless accept cycles 8 to 14 were all met. The release 1.1.1 RTL fails it::
+
+    fail run/test=periods,seed=13: BENCH FAIL 370 errors, after: ERROR cycle 1146: finished buffer read back after
+    a swap with crossings stopped: read of buffer 0 channel 0 bin 1 accepted in cycle 16 after the swap: 0 response
+    2, model 10
+
+The same run keeps both channels of an SRAM in one bin for 255, 256, 257 and 512 crossings before another bin 2
+cycles later, ends periods on runs of 255 and 256 that go on in the same bin of the other buffer, fills one bin at
+every crossing of a 2,000-crossing period, and raises ``smp_dp_clear`` twice in the middle of a one-bin run before
+an exact next period. The ``readout`` run applies the same bound with crossings going on, and must see at least one
+read refused while the last crossing's increments are in flight. The ``phase`` run reads all 256 ``PHASE_TABLE``
+entries, a different value per channel, with no traffic and again with crossings 2 cycles apart, each within 55
+bus edges. Copies of the RTL with the in-flight count shortened to 9 cycles and with stage E's phase register
+loading only on crossings each failed these runs, the first against a check that every read before cycle 11 is
+refused. The final bench lets such a read pass when it gives the final count, as the interface allows, and the
+shortened copy was not run against it. ``ACTIVE_BUFFER`` is read only long after a swap, so its change in cycle 2
+is not timed.
+
+The ``workload`` run with seed 1 is the operation case for power (Glauconite-LUMI specification, section Power). It
+runs crossings 2 and 3 cycles apart in turn with the codes held between crossings, ``smp_buffer`` at the active
+buffer and ``smp_clear_buffer`` at the inactive one, and quadrant 0's settings of the chip bench's workload
+(``HIST_SHIFT`` 8, window 3 to 28, pedestals 20 to 90, gains 16 to 24, thresholds 10 to 150). Pulses come in the
+filled bunches with tails in the next crossing, at 14% to 32% per channel. Over its steady window (figures
+``workload_start_ns`` 70,555 and ``workload_end_ns`` 159,575, one orbit of 3,568 crossings after set-up, the warm-up
+period's read-out and its clear, with the bus idle) 87% to 89% of each channel's increments land in the word of its
+previous one and a crossing brings 0.235 hits. The run fails outside 76% to 92% per channel or 0.15 to 0.35 hits
+per crossing; copies with pulse chances of 60% to 80% and of 2% to 4% failed it.
 
 The ``preload`` run writes its counts into the kit's SRAM model through ``tb/lumi_quad_preload.sv``, a module
 bound into that model, because reaching 2^25 by increments alone would take about 67 million cycles. The design's
@@ -96,6 +144,10 @@ at 10 MHz, ``clk_core`` and ``rst_n``.
      - ``rst_n`` while ``adc_clk`` is stopped, 17 times, each one crossing later after the link started and with
        a framing error in the crossing captured last, then reset and set-up with ``adc_clk`` stopped and the first
        whole period after it starts
+   * - ``swapstop``
+     - a wrong marker, then after ``DP_RESET`` a FIFO underflow, on the pop after the orbit start that ends a period,
+       so that no crossing of the new period reaches a partition; the finished period's histograms, per-bunch words
+       and every partition's ``QUAD_STATUS`` read exactly from 40 cycles after the swap
 
 Up to release 1.1.1 the ``marker`` run set its wrong marker for a crossing that the source had already made, so
 it never sent one, and its checks compared the chip with the model, which had seen no wrong marker either. The run
@@ -115,16 +167,16 @@ window every reset mux selects its synchronizer, whose output equals the pin res
 At the pins ``DECERR`` and ``SLVERR`` look alike: both shift out zeros and set ``BUS_ERROR``. The ``spi`` run checks
 that for ``0x3C`` and for writes to ``REVISION``, and it checks the code itself only in the model. ``REVISION`` must
 read its value with no ``BUS_ERROR``, and again after a write of ones and a write of zeros. The register map bursts of
-the ``spi`` and ``resets`` runs end at ``REVISION``, so the word that they prefetch is ``0x3C``. The expected metal
-revision is 0 in the tree's bench unless a run gives ``+metal_revision=N``, which is meant for a later metal-only
-revision of the chip.
+the ``spi`` and ``resets`` runs end at ``REVISION``, so the word that they prefetch is ``0x3C``.
 
-Metal-only change 1 (release 1.1.1) patches the RTL, the model and the top bench in a copy under the build folder
-(``eco/1_fifo_error.patch``, applied by ``make eco1-source``), and sign-off's bench, coverage and mutants of the
-changed top run on that copy (``signoff/lumi_top_eco1.toml``). In the patched bench:
+The expected ``REVISION`` is not built into the bench or the model. Each run of a design description gives it as
+``+revision=N`` in decimal, 512 in ``design.json`` for ``0x00000200``, and ``make check-period-wrap`` takes the same
+value from that file. A run without it fails at once, so a later revision changes its description and not the
+bench. The ``spi`` run prints the value as the figure ``revision``, which the top's goals bound.
 
-- The expected metal revision is 1, so ``REVISION`` must read ``0x00000101``, and the ``spi`` run prints it as the
-  figure ``revision`` (257), which the changed top's goals bound.
+``FIFO_ERROR``, added by metal-only change 1 in release 1.1.1 and carried in the RTL since revision 2, is checked in
+three runs:
+
 - The ``link`` run sweeps a ``FLAGS`` write that clears bits 2 and 6 across an underflow before ``RUN``: 24 pauses of
   ``adc_clk``, the write stepped by half a core cycle over four pause positions. Bit 6 must read as bit 2 after each
   step, since both are set in the same cycle, and the run fails if the sweep never brackets the fault. With every
@@ -136,12 +188,30 @@ changed top run on that copy (``signoff/lumi_top_eco1.toml``). In the patched be
   ``FIFO_ERROR``.
 - The ``resets`` run checks that an underflow sets ``FIFO_ERROR`` with ``LINK_ERROR`` and that ``rst_n`` clears it.
 
-On the patched copy all ten runs pass (30 s together), lines reach 99.5% and branches 98.0%, and mutants are
-caught 30 of 30 and 19 of 20 in control logic, the survivor being the SPI request synchronizer's first stage as in
-release 1.1. No drawn mutant fell in the new logic, so four were made by hand: a clearing write winning over the
-fault, ``irq`` taking bit 6, bit 6 without reset and bit 6 set by the other ``LINK_ERROR`` causes. The bench caught
-all four. The sweep's own check finds a sweep that never brackets the fault but not one that brackets it and misses
-the exact cycle, and a fault held high for several cycles is not tested.
+At release 1.1.1 four mutants of the flag were made by hand on the patched copy (a clearing write winning over the
+fault, ``irq`` taking bit 6, bit 6 without reset and bit 6 set by the other ``LINK_ERROR`` causes), and the bench
+caught all four. They were not made again on revision 2's RTL. The sweep's own check finds a sweep that never
+brackets the fault but not one that brackets it and misses the exact cycle, and a fault held high for several cycles
+is not tested.
+
+The ``swapstop`` run covers design review finding P1, a swap after which no crossing reaches the partitions. A link
+error comes on the pop right after the orbit start that ends a 2-orbit period: first a wrong marker on the next
+crossing, then, after ``DP_RESET``, a FIFO underflow from a 60 ns pause of ``adc_clk`` after the second crossing
+after the marker. The host's first histogram read lands 40 cycles after the swap (the run fails if it lands outside
+34 to 56), past the bound on increments in flight, and reads two bins of the finished buffer in every partition.
+With ``LINK_RESET`` then held, so that the relock can't start a forced clear, it reads every filled bin of all 16
+channels (the underflow case: channels 0, 5, 10 and 15), the per-bunch words around the swap, ``PERIOD_NUMBER``,
+``PERIOD_INFO`` and every partition's ``QUAD_STATUS``, which must show the new active buffer and no refused read.
+``FLAGS`` must hold no ``BUS_ERROR``. In the wrong-marker case all 114,048 samples of the period must be counted. On
+the release 1.1.1 RTL both cases fail (80 of 124 and 33 of 61 checks) and the other ten runs pass::
+
+    BENCH FAIL wrong marker after the swap, histogram bins 1 and 2 of partition 0 right after the swap: address
+    00022004 read 00000000, model 000000ec (response 0, mask ffffffff, 1 slots) (at 305692.4 ns)
+
+The model's swap sets every partition's active buffer at once, so it does not predict reads in the first cycles
+after a swap, and the bench keeps its reads out of them. The underflow case rests on this RTL's FIFO pacing: a FIFO
+that popped a crossing earlier would drop another one, crossing M would still reach the partitions and the case
+would pass without testing P1. The wrong-marker case does not depend on it.
 
 The ``wrap`` run takes the period counter over 65,535. Reaching it by periods would take 131,070 orbits, so
 ``tb/lumi_top_preload.sv``, bound into the sequence block, sets the counter to 65,534 after the lock, and the model
@@ -158,6 +228,31 @@ clear by the level of the reset.
 
 Figures of the sustained run: 400 crossings per 1,000 core cycles and no lost sample. The partition bench measures a
 summary latency of 7 cycles.
+
+Reaches into the design
+-----------------------
+
+The benches drive and observe the ports, with two exceptions. Later releases keep the names that they rely on, so
+that the benches judge them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it reaches
+     - why
+   * - partition ``preload`` (extra bench of ``signoff/lumi_quad.toml``)
+     - ``tb/lumi_quad_preload.sv`` is bound into the kit's model ``SRAM_2P_behavioral_bm_bist``, finds its SRAM by
+       ``g_pair[0]`` or ``g_pair[1]`` in its instance path, and writes ``i_SRAM_2P_behavioral_bm_bist.mem_arr`` at
+       word 512 x buffer + 256 x (k mod 2) + bin for channel k of SRAM k div 2
+     - counts near 2^25 and 2^32 would take tens of millions of cycles
+   * - top ``wrap`` (``make check-period-wrap``, not in sign-off)
+     - ``tb/lumi_top_preload.sv`` is bound into module ``lumi_core_sequence`` and writes its register
+       ``period_number`` (instance ``u_sequence``); it reads ``lumi_top_tb.period_preload_request`` and
+       ``period_preload_value`` and sets ``period_preload_present``
+     - period 65,535 would take 131,070 orbits
+
+If a later RTL renames these modules, instances or registers, the preload finds nothing and its run fails.
 
 Scan shift simulation
 ---------------------
