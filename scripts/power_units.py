@@ -20,7 +20,7 @@ QUAD_RULES = [
     (r"^(sum_|g_two_slots\.|g_one_slot\.)", "quadrant sum and hit mask"),
     (r"^u_bus\.", "bus"),
     (r"^u_clear\.", "clear engine"),
-    (r"^(code|next_code|buffer_in|valid_in|dp_clear|clear_start|clear_start_buffer|active_buffer|flight_count"
+    (r"^(code|next_code|buffer_in|buffer_notice|valid_in|dp_clear|clear_start|clear_start_buffer|active_buffer|flight_count"
      r"|valid_second|stage_valid|stage_slot|stage_buffer)(\[|\$)", "input registers and control"),
     (r"^u_crossing_gate\.", "input registers and control"),
     (r"^spare_", "spares"),
