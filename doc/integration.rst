@@ -12,13 +12,10 @@ Hand-off
 
 ``make handoff`` collects what chip integration receives into ``build/handoff``, one folder for each level. It first
 brings both levels up to date with the tree (``make views-quad``, then ``make fill-top`` in a make of its own, so
-that the top reads the partition's own views, then ``make eco1-route fill-eco1``), and then writes or copies every
-file from the final routed database of each level: the partition's ``6_final`` and, from release 1.1.1 on, the
-changed top of metal-only change 1, whose DEF and database are handed off as ``lumi_top.def`` and ``lumi_top.odb``.
-The release 1.1 bases of both levels stand under ``base/``, and the hand-off compares their SHA-256 with the release
-1.1 record and stops on a difference. It judges nothing but the withdrawn cells, so a hand-off stands on the ``make signoff``
-run of the same commit. Nothing under ``build/`` is committed. On the release 1.1 build (commit 2d939ce, after
-its ``make signoff`` and release runs) ``make handoff`` took 114 s at 8 threads and listed 60 files.
+that the top reads the partition's own views), and then writes or copies every file from the final routed database
+of each level (``6_final``). The routed databases of both levels stand under ``base/`` as the start of the next
+metal-only change, and ``base_digests.txt`` gives their SHA-256. It judges nothing but the withdrawn cells, so a
+hand-off stands on the ``make signoff`` run of the same commit. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +58,8 @@ its ``make signoff`` and release runs) ``make handoff`` took 114 s at 8 threads 
        ``PASS`` or ``FAIL`` and is written again by ``make handoff``, which stops on a withdrawn cell.
    * - ``base/<level>.def``, ``base/<level>.odb``
      - both
-     - The final routed database of release 1.1 (``6_final``) in DEF and in the router's own format, the start of a
-       metal-only change. ``base_check.txt`` compares their SHA-256 with those of the release 1.1 hand-off.
-   * - ``lumi_top.def``, ``lumi_top.odb``
-     - top
-     - The changed top's final database, in DEF and in the router's own format, the start of a further change.
-   * - ``reports/cells.eco1_6_final.rpt``
-     - top
-     - The withdrawn-cell report of the changed top's netlist. The top's other cell reports are those of the base's
-       stages, which the change does not touch.
+     - The final routed database (``6_final``) in DEF and in the router's own format, the start of a metal-only
+       change. ``base_digests.txt`` beside the level folders gives their SHA-256.
    * - ``lumi_quad.lef``
      - partition
      - Outline (a whole number of 0.48 um sites wide and 3.78 um rows tall), signal pins on Metal2 (S edge) and
@@ -194,13 +184,9 @@ Each level fills its own area. Nothing of the top's fill lies below TopMetal1 in
   windows, and the keep-out check (``flow/lumi_top/fill_keepout.py``), which counts the top's fill shapes below
   TopMetal1 that overlap a partition outline and fails on any.
 
-Metal-only change 1 (release 1.1.1) opens only Metal1 to Metal3 and their vias, so its fill is redrawn on those
-layers alone. The change takes the database fill of Metal1 to Metal3 out and draws it again with the platform's
-rules cut down to those three layers (``flow/lumi_top/eco_fill.tcl``), and the fill of every other layer must come
-out box for box as it went in. The router's DRC must then find no fault on fill. The GDS fill of the changed top
-(``make fill-eco1``) draws Metal1 and Metal2 again and copies the base's Activ, GatPoly and Metal5 fill unchanged,
-and ``make check-eco1-masks`` compares the base's and the changed top's filled GDS, cell by cell, on every layer
-outside the five masks.
+Metal-only change 1 (release 1.1.1) redrew its fill on Metal1 to Metal3 alone and kept the fill of every other
+layer box for box. Its fill step and mask check stay at that release's commit and are not part of revision 2's
+build.
 
 No timing of either level sees the fill, because the extraction reads wires alone. The top's typical SPEF,
 extracted once from the final DEF as it stands and once with its ``FILLS`` section taken out, differed only in its
@@ -322,10 +308,10 @@ TM1.d) has to come from the top's own straps and fill, and likewise for TopMetal
 Power
 -----
 
-Power is sign-off's power check on the final netlist of each level with its extracted parasitics, running the
-workload of the level's own bench at the signed-off period. The figures below come from the release 1.1.1 build
-(``runs/power_1.rst``), with ``signoff/lumi_quad_power_fast.toml``, ``signoff/lumi_top_eco1_power_fast.toml`` and
-``signoff/lumi_top_eco1_power_window.toml`` for the fast corner and the steady window.
+Power is sign-off's power check on the final netlist of each level with its extracted parasitics, over the steady
+window of the level's workload run in the operation case (Glauconite-LUMI specification, section Power) at the
+signed-off period. The figures below are revision 2's, from the release 1.2 record build (``runs/power_2.rst``),
+with ``signoff/lumi_quad_power_fast.toml`` and ``signoff/lumi_top_power_fast.toml`` for the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -334,35 +320,25 @@ workload of the level's own bench at the signed-off period. The figures below co
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``lumi_quad``, each
-     - 17.63 mW
-     - 22.38 mW
+     - 22.36 mW
+     - 28.11 mW
    * - ``lumi_top`` with its four partitions (chip)
-     - 92.41 mW
-     - 116.39 mW
-   * - of which the core supply VDD, without the pads
-     - 84.81 mW (70.7 mA)
-     - 106.98 mW (81.0 mA)
+     - 124.02 mW
+     - 155.60 mW
    * - of which the pads, VDD and IOVDD together
-     - 7.60 mW
-     - 9.41 mW
+     - 7.57 mW
+     - 9.37 mW
+   * - chip without the bidirectional ADC pads
+     - 116.80 mW
+     - 146.60 mW
 
-At the typical corner the partitions take 76% of the chip's power and their histogram SRAMs 38%, the pads 8%, and
-the top's own logic and clock trees 15%. The clock trees take 12% of a partition and 5% of the chip. Over one
-integration period of steady traffic the chip takes 97.43 mW at the typical corner.
-
-The top's figure counts each partition at its own bench's power, whose crossings are busier than a luminometer's
-but come at 0.306 per cycle against 0.4 in operation. Two parts of the figures are known to be off, so a board must
-not size its supply from them alone:
-
-- The SRAM figures rest on the SRAMs' Liberty power and are estimates. The power analysis takes their chip select
-  and read or write enable as independent, while the RTL ties them together, so it undercounts the accesses: the
-  partition's two SRAMs would take 13.6 mW in its bench instead of 8.8 mW.
-- The bidirectional pads of ``adc_ch02`` and ``adc_ch03`` are counted as if they drove their pins, about 7.2 mW
-  that the chip does not draw in functional mode.
-
-Our estimate in operation, at the typical corner with the SRAM accesses counted in full, is 24.6 mW per partition
-and about 128 mW for the chip before the pad correction (``runs/power_1.rst``, section Workload). Sign-off's IR
-drop used the typical figures above, each partition at 17.63 mW, with the pads' own current left out.
+The top adds each partition at its own run's figure over the partition's window. At the typical corner the
+partitions take 72.1% of the chip's power and their histogram SRAMs 45.0%. The SRAM figures rest on the
+SRAMs' Liberty power and are estimates. The partition's equal our own count of its accesses within 0.7%; the top's
+per-bunch SRAMs read 14.6% low, since the analysis takes their read enable, the inverse of the write enable, as
+independent of it. The bidirectional pads of ``adc_ch02`` and ``adc_ch03`` are counted as if they drove their pins,
+about 7.23 mW at the typical corner that the chip does not draw in functional mode; the last row takes them
+out. Sign-off's IR drop used the typical figures, each partition at 22.36 mW, with the pads' own current left out.
 
 Placement
 ---------
@@ -506,21 +482,26 @@ partition's input pins and beside each gate that a partition output drives.
 Open items
 ----------
 
-Both levels are signed off at release 1.1.1 (commit 9da278f): the partition and the changed top gave ``SIGNOFF
-PASS`` in ``make signoff`` from a clean checkout and again with the release bars (README, section Release 1.1.1).
-Sign-off's pending list is empty.
+Both levels are signed off at release 1.2 (revision 2): the partition and the top gave ``SIGNOFF PASS`` in ``make
+signoff`` from a clean checkout and again with the release bars (README, section Release 1.2). Sign-off's pending
+list is empty. Release 1.1.1 (commit 9da278f) is the previous release and is rebuilt from its own commit.
 
 Open points:
 
 - The hand-off SPEF of both levels comes from the project's extraction, not from sign-off's own, and no SPEF models
-  the fill. ``make check-fill-timing-quad`` and ``make check-fill-timing-eco1`` bound the fill of each level with
+  the fill. ``make check-fill-timing-quad`` and ``make check-fill-timing-top`` bound the fill of each level with
   the fill grounded (section Fill); floating fill and coupling across the partition's edge are in neither bound.
 - The partition's mode files resolve the port budgets' reference register at the slow corner alone.
 - The partition's Metal5 fill is drawn by the flow's fill stage and held in its DEF and GDS; the partition's
   sign-off DRC checks its rules but not density, which the top's DRC judges over the whole chip.
 - At a release the partition's bit-25 mutant of the histogram's incrementer survives (29 of 30), since the main
   bench can't reach a count of 2^25 (Glauconite-LUMI verification, section Partition bench).
-- The power figures undercount the SRAMs' accesses and overcount the bidirectional pads (section Power).
+- The power analysis counts the top's per-bunch SRAMs 14.6% low and overcounts the bidirectional pads (section
+  Power).
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. Two builds of the top's filled GDS, compared record by
   record, differ only in the dates of the library and structure headers.
+- Flat hold across both levels is +0.009 ns at the fast corner, below the +0.02 ns that release 1.2 asked for. The
+  project's flat timing reads the kit's standard-cell Liberty (revision 0.1.4), sign-off the flow platform's copy
+  (revision 0.1.3), whose delays are larger; sign-off gives the top +0.030 ns on the same path. The partition's
+  timing views are written from the kit's Liberty too.

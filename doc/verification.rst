@@ -298,7 +298,7 @@ Mutants and coverage
 --------------------
 
 Sign-off's mutant and coverage checks pass on both levels. The figures below come from the whole sign-off of both
-levels in ``make signoff`` at commit ec1c3a7. Coverage did not change with the new runs.
+levels in the record run of release 1.2 (``make signoff`` at commit e3cd4f2).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ levels in ``make signoff`` at commit ec1c3a7. Coverage did not change with the n
      - 30 of 30 (29 by the design's bench alone), three proved equivalent, one set aside
      - 20 of 20
      - 100%
-     - 96.4%
+     - 97.0%
    * - ``lumi_top``
      - 30 of 30
      - 19 of 20, one proved equivalent
@@ -359,7 +359,7 @@ partition's sign-off sets aside:
   took 6.0 s of its 12 s CPU limit in the record run of release 1.1.1 and 9.6 s in a function-only run at 10eff9f. In
   the release run of release 1.1.1, on a machine shared with CI, it was stopped undecided and the mutant counted as a
   survivor, and so again in ``make signoff`` at commit 8bf35f5, so the partition's count is 29 or 30 of 30 by
-  machine.
+  machine. In the record run of release 1.2 it was set aside again.
 
 Not tested
 ----------
@@ -369,3 +369,10 @@ Not tested
   ``test_mode`` low before each frame. Scan shift has its own simulation (section Scan shift simulation).
 - The response code of the top's register window at the pins, where ``DECERR`` and ``SLVERR`` look alike.
 - The period-number wrap in sign-off and on the netlists: the ``wrap`` run needs the RTL's hierarchy.
+- The cycle in which a partition's ``ACTIVE_BUFFER`` changes after a swap, which is read only long after it.
+- The benches' new cases for the power recovery (P2, P3, the bin at every crossing, ``smp_dp_clear`` in a one-bin
+  run) have judged revision 2's RTL and two hand-made faults, not a pending-increment engine or gated lanes, which do
+  not exist yet.
+- A FIFO underflow after a swap on a FIFO that pops earlier than this RTL's (section Chip bench).
+- The top's model does not predict histogram reads in the cycles right after a swap, and the chip bench keeps its
+  reads out of them; the partition bench times them.

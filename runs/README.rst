@@ -492,6 +492,39 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0 (router)
      - 455,057
      - ``power_1.rst``
+   * - quad-r2-outline
+     - lumi_quad
+     - cc9ea41
+     - GDS and views; the top's fill check stopped on the grown die
+     - +1.065 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - -
+     - not recorded
+     - ``release_5.rst``
+   * - quad-r2
+     - lumi_quad
+     - e3cd4f2
+     - GDS, SIGNOFF PASS (record)
+     - +1.008
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 326,082
+     - ``release_5.rst``
+   * - top-r2
+     - lumi_top
+     - e3cd4f2
+     - filled GDS, SIGNOFF PASS (record)
+     - +1.081
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 457,601
+     - ``release_5.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 
