@@ -3,8 +3,11 @@ Glauconite-LUMI design review
 
 The architecture was reviewed against the requirements before design work started. Every fault was shown with a
 concrete failing case, and the architecture was changed to remove it. R1 to R11 come from the first review, R12 to
-R16 from a second review of the changed architecture, E1 to E4 from a review of the ECO resources of release 1.1, M1 to M3 from a review of the first metal-only change (release 1.1.1), and P1 to P6 from a review of revision 2 and the power recovery that follows it (releases 1.2 and 1.3). Section names refer to the Glauconite-LUMI specification and
-the Glauconite-LUMI interface.
+R16 from a second review of the changed architecture, E1 to E4 from a review of the ECO resources of release 1.1, M1
+to M3 from a review of the first metal-only change (release 1.1.1), and P1 to P6 from a review of revision 2 and the
+power recovery that follows it (releases 1.2 and 1.3). Section names refer to the Glauconite-LUMI specification and
+the Glauconite-LUMI interface. The make targets named for M1 to M3 belong to release 1.1.1's build and run from its
+commit (9da278f).
 
 .. list-table::
    :header-rows: 1
