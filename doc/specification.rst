@@ -799,7 +799,7 @@ Power is quoted for the operation case, on which both levels' workload runs are 
 - pedestal-level codes in most channel samples, so that 76% to 92% of a channel's increments land in the channel's
   previous bin;
 - about one hit per crossing over the 16 channels;
-- a fixed ``HIST_SHIFT`` (7 in quadrants 1 and 3, 8 in quadrants 0 and 2);
+- a fixed ``HIST_SHIFT`` (7 in quadrants 1 and 3, 8 in quadrants 0 and 2; the partition bench takes quadrant 0's);
 - partition inputs held between crossings as the top's alignment registers hold them.
 
 Power is taken over the workload run's steady window, after configuration and the first clear and before read-out,
