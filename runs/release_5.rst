@@ -150,6 +150,16 @@ three SPEF extractions. It listed 60 files, each from d1b637b with a clean tree.
 
 The partition's LEF is ``8658f3cf...``, its GDS ``4a4d07ca...`` and the top's filled GDS ``d292ce69...``.
 
+Bad inputs of the own checks
+----------------------------
+
+``make signoff`` of release 1.1.1 ran the bad cases of flat timing and of the clock report on the changed top.
+Revision 2's runs them in neither ``make signoff`` nor CI, so they were run by hand on the record build at d1b637b:
+``make test-clock-report-top`` (a late partition clock pin and a spare flop off its leaf) and ``make
+test-flat-timing-check`` (a 5 ns clock, half of the top's parasitics, a missing partition SPEF) both failed the
+checks as they must. CI runs the bad cases of the floorplan, cell, spare, revision tie, fill, clock-net, TopMetal2,
+IR, reset-state, readout and partition scan checks; those of the other own checks were not reviewed for this release.
+
 CI
 --
 
