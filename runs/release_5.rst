@@ -163,8 +163,9 @@ IR, reset-state, readout and partition scan checks; those of the other own check
 CI
 --
 
-``.ci/run`` on a clean clone of commit 5f273cd with an empty ``HOME``: 10 of 10 steps passed in 15.9 min (partition
-function run 649 s, top function run 303 s, beside the layout steps).
+``.ci/run`` on a clean clone with an empty ``HOME``: 10 of 10 steps passed at commit 5f273cd in 15.9 min (partition
+function run 649 s, top function run 303 s, beside the layout steps), and again at commit 8793bd1 in 15.0 min. Later
+commits change documents and run records only.
 
 Not run
 -------
