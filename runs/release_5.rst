@@ -164,8 +164,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty ``HOME``: 10 of 10 steps passed at commit 5f273cd in 15.9 min (partition
-function run 649 s, top function run 303 s, beside the layout steps), and again at commit 8793bd1 in 15.0 min. Later
-commits change documents and run records only.
+function run 649 s, top function run 303 s, beside the layout steps), at commit 8793bd1 in 15.0 min, and at commit
+de7dd1b, with ``signoff/pending`` holding the two open items, in 15.4 min. Later commits change documents and run
+records only.
 
 Not run
 -------
