@@ -48,6 +48,7 @@ steps=(
     "test-spares-check          |all       |spare check on removed, connected and moved spares"
     "test-revision-ties-check   |lumi_top  |revision tie check on a pair without its tie-lo"
     "test-fill-timing-top-check |lumi_top  |top fill bound on bad and missing inputs"
+    "test-hold-kit-check        |lumi_top  |kit Liberty hold: final top, raised target, missing LEF"
     "clock-report-top           |lumi_top  |clk_core trunk, partition clock pins within 0.1 ns"
     "check-reset-state          |all       |outputs known after reset, RTL"
     "check-reset-state-netlist  |all       |outputs known after reset, netlists"

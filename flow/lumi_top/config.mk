@@ -107,10 +107,24 @@ export POST_GLOBAL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/grt_fences.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # After detailed routing, drivers that the extracted wires put over a Liberty limit are repaired and their nets
 # routed again.
-export POST_DETAIL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(LUMI_ROOT)/flow/lumi_top/route_hooks.tcl
 export TOP_RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export TOP_ECO_CAP_MARGIN = 11
 export TOP_ECO_HOLD_MARGIN = 0.05
+# Then the top is timed at the fast corner with the kit's cell Liberty, which the flat timing and the partition's
+# views read, and the fast corner's capacitance, 12% under the nominal. Each endpoint under the release's
+# +0.02 ns, with 0.02 ns for the difference between that extraction and sign-off's, gets a delay cell ahead of it.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TOP_KIT_HOLD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(TOP_QUAD_VIEWS)/lumi_quad.lef
+export TOP_KIT_HOLD_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+    $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
+export TOP_KIT_HOLD_CAP_FACTOR = 0.88
+export TOP_KIT_HOLD_TARGET = 0.04
+export TOP_KIT_HOLD_ROUNDS = 2
+export TOP_KIT_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # Decap cells break the kit's M1.b beside some cells, so the rows are filled with plain fill cells alone.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -69,6 +69,9 @@ TOP_CONFIG := $(LUMI_ROOT)/flow/lumi_top/config.mk
 TOP_FLOW_FILES = $(TOP_CONFIG) $(LAYOUT_FILES) \
     $(TOP_QUAD_VIEWS)/lumi_quad.lef $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
 TOP_FINAL = $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v
+# The kit's fast Liberty, which the hold step after routing reads besides the flow's own.
+TOP_KIT_HOLD_INPUTS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 
 .PHONY: floorplan-top
 floorplan-top: synth-top
@@ -110,7 +113,8 @@ grt-top: cts-top
 
 .PHONY: route-top
 route-top: grt-top
-	$(call layout_step,TOP,5_2_route,5_1_grt,$(LUMI_ROOT)/flow/lumi_top/route_eco.tcl)
+	$(call layout_step,TOP,5_2_route,5_1_grt,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,route_hooks.tcl route_eco.tcl \
+	    hold_kit.tcl hold_kit_check.tcl) $(TOP_KIT_HOLD_INPUTS))
 	$(call layout_step,TOP,5_3_fillcell,5_2_route,)
 	$(call layout_stage,TOP,5_route,$(TOP_STAMPS)/5_3_fillcell,do-5_route do-5_route.sdc)
 	$(call layout_stage,TOP,6_1_fill,$(TOP_STAMPS)/5_route,do-6_1_fill do-6_1_fill.sdc)
@@ -179,6 +183,41 @@ test-clock-report-top: cts-top
 	    $(TOP_CLOCK_REPORT) > $(TOP_CASES)/spare_off_leaf_report.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q '^FAIL spare flop spare_00_ff0/CLK hangs on clknet_trunk_tap_centre' $(TOP_CASES)/spare_off_leaf.rpt
 	@echo "test-clock-report-top: the clock report failed on both bad cases"
+
+# HOLD WITH THE KIT'S LIBERTY
+# The timing session of the hold step after routing (hold_kit.tcl) must pass the final top in both modes, list
+# endpoints with status 1 once the target is raised to 0.15 ns, and stop with status 2 when a LEF is missing.
+TOP_KIT_HOLD_CASES = $(BUILD)/tests/hold_kit
+TOP_KIT_HOLD_TARGET := $(shell sed -n 's/^export TOP_KIT_HOLD_TARGET = //p' $(TOP_CONFIG))
+TOP_KIT_HOLD_CAP := $(shell sed -n 's/^export TOP_KIT_HOLD_CAP_FACTOR = //p' $(TOP_CONFIG))
+
+# $(1) case, $(2) mode, $(3) LEFs, $(4) target
+TOP_KIT_HOLD_CHECK = HOLD_LEFS="$(3)" HOLD_DEF=$(TOP_RESULTS)/6_final.def \
+    HOLD_LIBS="$(TOP_KIT_HOLD_INPUTS) $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib" HOLD_SDC=$(TOP_SDC) HOLD_MODE=$(2) \
+    HOLD_RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules HOLD_CAP_FACTOR=$(TOP_KIT_HOLD_CAP) \
+    HOLD_TARGET=$(4) HOLD_OUTPUT=$(TOP_KIT_HOLD_CASES)/$(1).txt HOLD_SPEF=$(TOP_KIT_HOLD_CASES)/$(1).spef \
+    openroad -exit -no_splash -threads $(THREADS) $(LUMI_ROOT)/flow/lumi_top/hold_kit_check.tcl \
+    > $(TOP_KIT_HOLD_CASES)/$(1).log 2>&1
+
+# $(1) case, $(2) mode, $(3) LEFs, $(4) target, $(5) expected status
+define top_kit_hold_case
+	status=0; $(call TOP_KIT_HOLD_CHECK,$(1),$(2),$(3),$(4)) || status=$$?; \
+	    tail -1 $(TOP_KIT_HOLD_CASES)/$(1).log; test $$status -eq $(5)
+
+endef
+
+.PHONY: test-hold-kit-check
+test-hold-kit-check:
+	mkdir -p $(TOP_KIT_HOLD_CASES)
+	$(call top_kit_hold_case,final_func,func,$(FLAT_ESTIMATE_LEFS),$(TOP_KIT_HOLD_TARGET),0)
+	$(call top_kit_hold_case,final_shift,shift,$(FLAT_ESTIMATE_LEFS),$(TOP_KIT_HOLD_TARGET),0)
+	$(call top_kit_hold_case,high_target,func,$(FLAT_ESTIMATE_LEFS),0.15,1)
+	test -s $(TOP_KIT_HOLD_CASES)/high_target.txt
+	grep -q '^hold kit check: mode func, [1-9][0-9]* endpoints under 0.150 ns' $(TOP_KIT_HOLD_CASES)/high_target.log
+	$(call top_kit_hold_case,missing_lef,func,$(filter-out $(TOP_SRAM_LEF),$(FLAT_ESTIMATE_LEFS)) \
+	    $(TOP_KIT_HOLD_CASES)/missing.lef,$(TOP_KIT_HOLD_TARGET),2)
+	grep -q "^hold kit check: CAN'T RUN, missing file .*/missing.lef" $(TOP_KIT_HOLD_CASES)/missing_lef.log
+	@echo "test-hold-kit-check: the final top passed both modes; 1 at a 0.15 ns target, 2 with a LEF missing"
 
 .PHONY: clean-top
 clean-top:
