@@ -457,6 +457,13 @@ So every SRAM input that is not a constant takes two delay cells: 56 pins of eac
 71 of each 1P SRAM (about 1,140 at the top). At slow they add up to 1.6 ns to the setup of these paths, which the
 address paths have to spare and the forwarding loop includes.
 
+The flow repairs hold with the flow platform's copy of the cell Liberty (revision 0.1.3), while flat timing and the
+partition's views read the kit's own (revision 0.1.4), which is 2% to 9% quicker on the top's SRAM write data
+paths. After the top's routed ECO, a step of its own times the routed top in both modes with the kit's Liberty at
+the fast corner and the fast corner's capacitance, and puts one ``sg13g2_dlygate4sd3_1`` ahead of each endpoint
+under +0.04 ns, or ahead of the buffer that drives it alone: the +0.02 ns hold target and 0.02 ns for the
+difference between that extraction and sign-off's.
+
 ADC inputs
 ~~~~~~~~~~
 
@@ -777,7 +784,8 @@ Revision 2
 ~~~~~~~~~~
 
 Revision 2 is a new set of base layers with the function of release 1.1.1 and two faults of it fixed. Both levels
-are laid out again with the floorplans, grids, clock trunk, spare placement and flow of release 1.1.
+are laid out again with the floorplans, grids, clock trunk, spare placement and flow of release 1.1, with one step
+added after the top's routed ECO (section SRAM input hold).
 
 - ``FIFO_ERROR`` is in the top's RTL (``lumi_core_regs``), with the same behaviour at the pins as the metal change.
   ``REVISION`` reads ``0x00000200``: base revision 2 from the RTL and metal revision 0, with all eight tie pairs back
@@ -786,9 +794,15 @@ are laid out again with the floorplans, grids, clock trunk, spare placement and 
 - Each SRAM access is started by the macro enable alone. The two-port histogram SRAMs have port A's read enable and
   port B's write enable tied high, and the per-bunch SRAMs take their read enable as the inverse of their write
   enable. The macro ignores both enables while its macro enable is low, so the function is unchanged. The access
-  condition of the SRAMs' power model is then the macro enable itself, and power analysis counts each access once.
-  With the enables driven alongside the macro enable, it took the two enables as independent and counted the product
-  of their duties, which gave 8.82 mW for a partition's two SRAMs against 13.64 mW counted from the accesses.
+  condition of the SRAMs' power model is then the macro enable itself, and power analysis counts each access of a
+  two-port SRAM once. With the enables driven alongside the macro enable, it took the two enables as independent
+  and counted the product of their duties, which gave 8.82 mW for a partition's two SRAMs against 13.64 mW counted
+  from the accesses.
+- The single-port SRAMs' power model also has a state for each combination of write and read enable. Power
+  analysis takes those two pins as independent even where one is the other's inverse, so a write still counts as
+  its duty times itself, and no tie of the enables of a port that both reads and writes avoids it. The per-bunch
+  SRAMs' figure in release 1.2's power baseline is therefore 14.6% under the count of their accesses times the
+  Liberty energies, and that count stands in for it.
 
 Power
 -----

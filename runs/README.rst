@@ -525,6 +525,17 @@ standard-cell area. A dash means that the run did not reach the stage that gives
      - 0
      - 457,601
      - ``release_5.rst``
+   * - top-r2-hold
+     - lumi_top
+     - b4684cb
+     - filled GDS, SIGNOFF PASS (record), hold step after the routed ECO
+     - +1.081
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 457,617
+     - ``release_6.rst``
 
 Synthesis counts and the choice of the lane count are in ``quad_synthesis_1.rst``.
 

@@ -9,6 +9,12 @@ DEFs and synthesized netlists are byte-identical to the record build's (partitio
 ``fc50175d...``). The breakdowns were read with ``make power-analysis activity-analysis`` at commit 5f273cd, whose
 scripts differ from e3cd4f2 only in one unit rule of the power breakdown, with ``ANALYSIS_BUILD`` on the record build.
 
+The release's layout changed after these runs by one delay cell at the top (``runs/release_6.rst``, commit b4684cb).
+Its record run gave the same sign-off power at both levels (22.36 and 124.02 mW), ``make power-analysis
+activity-analysis`` on its build gave 124.0237 mW against 124.0236 mW here, with the bank logic 1 cell and 17 um2
+larger and every unit's power equal to the third decimal, and ``signoff run signoff/lumi_top_power_fast.toml --only
+power`` on a working build whose top DEF equals that record's gave 155.6 mW. The figures below stand for both.
+
 Runs
 ----
 

@@ -3,7 +3,9 @@ Release 1.2 build and sign-off runs
 
 Release 1.2 is revision 2: release 1.1.1's function in the RTL, with ``FIFO_ERROR`` folded in, the swap notice on
 ``smp_buffer`` (design review P1) and the SRAM enables tied (P4), both levels laid out again with the flow of
-release 1.1, and the benches made final. The record and release runs below are at commit e3cd4f2.
+release 1.1, and the benches made final. The record and release runs below are at commit e3cd4f2. Flat hold
+missed its target there (section Flat hold); the record and release runs were repeated at commit b4684cb with a hold
+step added to the top's flow, in ``release_6.rst``.
 
 First layout, commit cc9ea41
 ----------------------------

@@ -31,16 +31,16 @@ lumi_top,bench_lost_samples,0
 lumi_top,bench_revision,512
 lumi_top,bench_workload_end_ns,639254
 lumi_top,bench_workload_start_ns,469534
-lumi_top,cell_area_um2,457601
+lumi_top,cell_area_um2,457617
 lumi_top,core_area_um2,8.38485e+06
 lumi_top,die_area_um2,1.30755e+07
 lumi_top,excepted_endpoints,9103
 lumi_top,exceptions,23
-lumi_top,hold_slack_ns,0.029965
+lumi_top,hold_slack_ns,0.074362
 lumi_top,max_delays_ns,209.9
 lumi_top,period_ns,9.98
 lumi_top,power_mw,124.024
 lumi_top,setup_slack_ns,1.08071
 lumi_top,synth_cells,13503
 lumi_top,timed_endpoints,26352
-lumi_top,wire_length_um,2.3567e+06
+lumi_top,wire_length_um,2.35674e+06

@@ -1,0 +1,106 @@
+Release 1.2 build and sign-off runs, second record
+==================================================
+
+The first record of release 1.2 (``release_5.rst``, commit e3cd4f2) met every target but flat hold: the project's
+flat timing gave +0.009 ns against +0.02 ns, on the top's path from ``u_core.g_bank[0].u_bank.u_ram1``'s read data
+register to its SRAM's ``A_DIN[35]``. This record repeats the record and release runs at commit b4684cb, whose only
+layout change is a hold step after the top's routed ECO. RTL, benches, constraints and the partition's flow are
+those of e3cd4f2.
+
+Cause and change
+----------------
+
+The flow repairs hold, the routed ECO included, with the flow platform's copy of the standard-cell Liberty
+(revision 0.1.3). Sign-off reads that copy too, and gave the path +0.030 ns. The project's flat timing, its fill
+bounds and the partition's views read the kit's own Liberty (revision 0.1.4), whose fast corner is 2% to 9% quicker
+on that path, and flat timing gave +0.009 ns with sign-off's parasitics. The routed ECO repairs to 0.05 ns, but
+with the nominal extracted capacitance, where the fast corner has 12% less.
+
+The routed ECO is unchanged. Commit f3a9c7b adds ``flow/lumi_top/hold_kit.tcl`` after it in the routing stage
+(through ``flow/lumi_top/route_hooks.tcl``). It writes the routed top as a DEF, times it in both modes in a session
+of its own (``flow/lumi_top/hold_kit_check.tcl``) with the kit's fast Liberty and the capacitance scaled by 0.88,
+and puts one ``sg13g2_dlygate4sd3_1`` ahead of each endpoint under +0.04 ns, or ahead of the buffer that drives it
+alone; it then times the top again. On this layout the first session found the same path as flat timing, at the
+same slack, and no other endpoint under 0.04 ns; the step's report (``build/lumi_top/reports/hold_kit.rpt``)::
+
+    round 1: hold kit check: mode func, 1 endpoints under 0.040 ns, worst 0.009 ns
+    round 1: hold kit check: mode shift, 1 endpoints under 0.040 ns, worst 0.009 ns
+    round 1: u_core.g_bank[0].u_bank.u_ram1.u_sram/A_DIN[35]                          0.0092 ns
+    round 1: sg13g2_dlygate4sd3_1 ahead of sram_input_buffer3764/A, for u_core.g_bank[0].u_bank.u_ram1.u_sram/A_DIN[35]
+    round 2: hold kit check: mode func, no endpoint under 0.040 ns
+    round 2: hold kit check: mode shift, no endpoint under 0.040 ns
+    delay cells added: 1
+
+A first trial put the delay cell at the SRAM pin itself. Sign-off's electrical check then failed the pin's slew at
+the slow corner (0.696 ns against 0.595 ns), since the delay cell drives weakly; every SRAM input has a buffer of
+its own beside its pin, and the delay cell now goes ahead of that buffer. ``--only
+parasitics,corners,slack,clocks,electrical`` then passed on a working build whose DEF equals this record's.
+
+``make test-hold-kit-check``, a new step of ``make signoff``, runs the step's timing session on the final top: it
+passes in both modes, lists 837 endpoints with status 1 at a target of 0.15 ns, and stops with status 2 and
+"CAN'T RUN, missing file" when the SRAM's LEF is replaced by a missing file.
+
+Record run, commit b4684cb
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder, at 8 threads: 5,607 s,
+every step passing. The partition's final DEF equals the first record's (``bedd8fe7...``); the top's is
+``e2dc1dc2...``. The record rows of ``lumi_quad`` (26) and ``lumi_top`` (19) were written to ``runs/signoff.csv``;
+of the top's, standard-cell area (457,601 to 457,617 um2), hold slack and wire length changed.
+
+``lumi_quad`` (1,057 s)::
+
+    PASS  bench        15 of 15 items passed, 906 s
+    PASS  coverage     3 of 3 items passed, 920 s
+    PASS  gatesim      24 of 24 items passed, 929 s
+    PASS  mutants      2 of 2 items passed, 1020 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 1054 s
+    figures: ... setup_slack_ns=1.008 hold_slack_ns=0.058609 power_mw=22.36 ...
+    SIGNOFF PASS lumi_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants 30 of 30 (three proved equivalent, ``u_bus.write_data`` set aside), 20 of 20 in control logic; lines 100%,
+branches 97.0%; IR drop 0.060% (VDD) and 0.057% (VSS).
+
+``lumi_top`` (2,947 s)::
+
+    PASS  bench        16 of 16 items passed, 266 s
+    PASS  electrical   19 of 19 items passed, 279 s
+    PASS  slack        45 of 45 items passed, 281 s
+    PASS  gatesim      22 of 22 items passed, 593 s
+    PASS  power        5 of 5 items passed, 933 s
+    PASS  mutants      2 of 2 items passed, 1290 s
+            note: survivor 104 (control): rtl/common/lumi_sync.v:14: u_spi_bridge.u_master.u_request_sync.stage1 is never reset
+    PASS  drc          3 of 3 items passed, 2940 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... bench_revision=512 ... power_mw=124.02 ... setup_slack_ns=1.0807 hold_slack_ns=0.074362 ...
+    SIGNOFF PASS lumi_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Mutants 30 of 30 and 19 of 20 in control logic; lines 99.5%, branches 98.0%; IR drop 0.533% (VDD) and 0.359% (VSS).
+The five goals include ``bench_revision`` (512), which the first record's runs did not judge.
+
+The project's own checks, 30, all passed. Those with figures:
+
+.. code-block:: text
+
+    check-floorplan-quad   utilization 56.01%, with spares 56.63% (limit 57%)
+    check-floorplan-top    channels 28.00 and 29.22 um
+    check-fill-density     0 limits missed
+    check-fill-timing-quad setup 0.8189 -> 0.7820 ns, hold 0.0389 -> 0.0346 ns with the fill grounded
+    check-fill-timing-top  setup 0.6861 -> 0.6550 ns, hold 0.0461 -> 0.0394 ns with the fill grounded
+    check-revision-ties    metal revision 0 from the ties, 0 in the RTL
+    test-hold-kit-check    final top clean in both modes; status 1 at 0.15 ns, 2 with a LEF missing
+    clock-report-top       partition clock pins 2.227 to 2.235 ns, spread 0.008 ns
+    scan-sim-top           8 chains, 15,621 flops read, 0 wrong
+    flat-timing            setup 0.686 ns (func), 2.199 ns (shift); hold 0.041 ns (both); clock pin slew 57 / 63 ps
+
+Flat hold is now +0.041 ns in both modes, on a path inside ``u_quad3`` (``forward_2[19]`` to its SRAM's
+``B_DIN[19]``), where the partition's sign-off gives +0.059 ns with the platform's Liberty. The top's worst flat
+hold path of the first record is no longer among the worst: in the top's sign-off, ``A_DIN[35]`` of that SRAM now
+has +0.272 ns of hold at the fast corner (from +0.030 ns) and 3.76 ns of setup at the slow one (from 4.43 ns).
+Worst setup is unchanged at both levels and flat.
+
+The bad cases of flat timing and of the clock report, which ``make signoff`` does not run, were run by hand on this
+record build with ``make test-flat-timing-check`` and ``make test-clock-report-top``: flat timing failed on a 5 ns
+clock, on half of the top's parasitics and on a missing partition SPEF, and the clock report on a late partition
+clock pin and on a spare flop moved to the trunk's centre tap, each as it must.
