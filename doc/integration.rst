@@ -484,7 +484,7 @@ Open items
 
 Both levels are signed off at release 1.2 (revision 2): the partition and the top gave ``SIGNOFF PASS`` in ``make
 signoff`` from a clean checkout and again with the release bars (README, section Release 1.2). Sign-off's pending
-list is empty. Release 1.1.1 (commit 9da278f) is the previous release and is rebuilt from its own commit.
+list holds one row of the project's own, marked ``tool:``: the per-bunch SRAMs' power below. Release 1.1.1 (commit 9da278f) is the previous release and is rebuilt from its own commit.
 
 Open points:
 
@@ -496,12 +496,15 @@ Open points:
   sign-off DRC checks its rules but not density, which the top's DRC judges over the whole chip.
 - At a release the partition's bit-25 mutant of the histogram's incrementer survives (29 of 30), since the main
   bench can't reach a count of 2^25 (Glauconite-LUMI verification, section Partition bench).
-- The power analysis counts the top's per-bunch SRAMs 14.6% low and overcounts the bidirectional pads (section
-  Power).
+- The power analysis counts the top's per-bunch SRAMs 14.6% low, since it takes their write and read enables as
+  independent, and overcounts the bidirectional pads (section Power). The first is sign-off's ``tool:`` row in
+  ``signoff/pending``, with the project's own count of accesses standing in.
 - Two clean builds of the same tree at 8 threads gave hand-off files of equal SHA-256 but for the GDS and SPEF of
   both levels. Every SPEF carries the date it was written. Two builds of the top's filled GDS, compared record by
   record, differ only in the dates of the library and structure headers.
-- Flat hold across both levels is +0.009 ns at the fast corner, below the +0.02 ns that release 1.2 asked for. The
-  project's flat timing reads the kit's standard-cell Liberty (revision 0.1.4), sign-off the flow platform's copy
-  (revision 0.1.3), whose delays are larger; sign-off gives the top +0.030 ns on the same path. The partition's
-  timing views are written from the kit's Liberty too.
+- Sign-off times the cells with the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the
+  project's flat timing, its fill bounds and the partition's timing views read the kit's own (revision 0.1.4),
+  which is 2% to 9% quicker at the fast corner on the top's SRAM write data paths. The top's flow has a hold step
+  after its routed ECO that times the top with the kit's Liberty and puts a delay cell ahead of any endpoint under
+  +0.04 ns (Glauconite-LUMI specification, section SRAM input hold); the partition has none, and its worst hold
+  with the kit's Liberty is +0.041 ns in flat timing.

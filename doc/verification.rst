@@ -298,7 +298,8 @@ Mutants and coverage
 --------------------
 
 Sign-off's mutant and coverage checks pass on both levels. The figures below come from the whole sign-off of both
-levels in the record run of release 1.2 (``make signoff`` at commit e3cd4f2).
+levels in the record runs of release 1.2 (``make signoff`` at commits e3cd4f2 and b4684cb, which gave the same
+figures).
 
 .. list-table::
    :header-rows: 1

@@ -104,3 +104,21 @@ The bad cases of flat timing and of the clock report, which ``make signoff`` doe
 record build with ``make test-flat-timing-check`` and ``make test-clock-report-top``: flat timing failed on a 5 ns
 clock, on half of the top's parasitics and on a missing partition SPEF, and the clock report on a late partition
 clock pin and on a spare flop moved to the trunk's centre tap, each as it must.
+
+Release runs, commit b4684cb
+----------------------------
+
+``signoff run --release`` of each level on the record build, with the tree at b4684cb and the record rows of
+``runs/signoff.csv`` as its only change, each with an output folder of its own:
+
+.. code-block:: text
+
+    lumi_quad (721 s)    SIGNOFF PASS lumi_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                         mutants 29 of 30 (survivor 28: g_pair[1].u_pair.u_hist.incremented[25] stuck at 0),
+                         20 of 20 in control logic; record 28 of 28
+    lumi_top (2,482 s)   SIGNOFF PASS lumi_top: 31 passed; not applicable: frozen, rebuilt, faults
+                         mutants 30 of 30, 19 of 20 in control logic (the SPI synchronizer's stage1);
+                         goals 5 of 5; record 21 of 21
+
+The partition's bit-25 survivor is the known one: the release run leaves out the extra bench that reaches a count
+of 2^25 (Glauconite-LUMI verification, section Partition bench).
