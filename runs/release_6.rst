@@ -122,3 +122,23 @@ Release runs, commit b4684cb
 
 The partition's bit-25 survivor is the known one: the release run leaves out the extra bench that reaches a count
 of 2^25 (Glauconite-LUMI verification, section Partition bench).
+
+The two bad-case targets were run at ``THREADS=4``, which is part of each layout stage's command, so
+``make test-clock-report-top`` rebuilt the top's stages from synthesis to the clock tree at 4 threads while the
+top's release run was going. The release runs read the synthesized netlist, the final DEF, the filled GDS and the
+partition's views, and the SHA-256 of all 44 inputs that the top's release run lists equal those of its record run
+(the partition's too). The hand-off below, at 8 threads, rebuilt those stages again, and global routing then found
+its input equal to the record's and was not run.
+
+Hand-off, commit df39ef1
+------------------------
+
+``make handoff`` on the record build with the tree at df39ef1 (b4684cb with the record rows and documents): 146 s,
+60 files in its ``MANIFEST``, every one with a clean tree. ``base_digests.txt``::
+
+    bedd8fe75a64a17c8146c4fc7d72b156b1bf6820f2e1ae766015a5a19524611d  lumi_quad/base/lumi_quad.def
+    d7c52a546da535a1d6b9af3d1f12a967b88e283236ae581d03a8bfc1776003c1  lumi_quad/base/lumi_quad.odb
+    e2dc1dc22114fb240b7421b3a1b713bcac42bb51943fab53e3c909d1e03cfecf  lumi_top/base/lumi_top.def
+    2782cbd1a0ca850df92b86f44066bb3f1414a98037d2ef2494c7b0d31b979a5c  lumi_top/base/lumi_top.odb
+
+The partition's base is the first record's. Its LEF (``8658f3cf...``) and three Liberty views are unchanged.
