@@ -142,3 +142,9 @@ Hand-off, commit df39ef1
     2782cbd1a0ca850df92b86f44066bb3f1414a98037d2ef2494c7b0d31b979a5c  lumi_top/base/lumi_top.odb
 
 The partition's base is the first record's. Its LEF (``8658f3cf...``) and three Liberty views are unchanged.
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty ``HOME``: at 76e377f (the flow and steps of b4684cb), 10 of 10 in 14.9
+min; at 075cf97 (with the records above), 10 of 10 in 10.7 min.
