@@ -114,13 +114,7 @@ export TOP_ECO_HOLD_MARGIN = 0.05
 # Then the top is timed at the fast corner with the kit's cell Liberty, which the flat timing and the partition's
 # views read, and the fast corner's capacitance, 12% under the nominal. Each endpoint under the release's
 # +0.02 ns, with 0.02 ns for the difference between that extraction and sign-off's, gets a delay cell ahead of it.
-KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TOP_KIT_HOLD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-    $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
-    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(TOP_QUAD_VIEWS)/lumi_quad.lef
-export TOP_KIT_HOLD_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
-    $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
+# Its LEFs and Liberty, TOP_KIT_HOLD_LEFS and TOP_KIT_HOLD_LIBS, come from the top's make file.
 export TOP_KIT_HOLD_CAP_FACTOR = 0.88
 export TOP_KIT_HOLD_TARGET = 0.04
 export TOP_KIT_HOLD_ROUNDS = 2

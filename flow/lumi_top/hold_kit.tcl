@@ -9,9 +9,10 @@
 # This step leaves the routed ECO as it is. It times the routed top in both modes in a session of its own (see
 # hold_kit_check.tcl), with the kit's Liberty at the fast corner and the scaled capacitance, and puts one delay
 # cell ahead of each endpoint under TOP_KIT_HOLD_TARGET, or ahead of the buffer that drives it alone. The target
-# is the release's +0.02 ns with 0.02 ns for the difference between this extraction and sign-off's. The cells are legalized with every other cell held, and only
-# the nets on their pins are routed again. The timing is then taken once more, and the step stops if any endpoint
+# is the release's +0.02 ns with 0.02 ns for the difference between this extraction and sign-off's. The cells are
+# legalized with every other cell held, and only the nets on their pins are routed again. The timing is then taken once more, and the step stops if any endpoint
 # is still under the target after TOP_KIT_HOLD_ROUNDS rounds.
+source [file join $::env(LUMI_ROOT) scripts legalize_changed.tcl]
 set block [ord::get_db_block]
 set ::hold_kit_dir [file join $::env(LOG_DIR) hold_kit]
 file mkdir $::hold_kit_dir
@@ -139,24 +140,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
                 lappend new [$member getInst]
             }
         }
-        dict set touched [$net getName] $net
-        dict set touched [$delayed getName] $delayed
         puts $::hold_kit_report [format "round %d: %s ahead of %s/%s, for %s/%s" $round $cell \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] $instance $pin]
     }
 
     # LEGALIZATION AND ROUTING
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_changed $block $new
     foreach inst $new {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -69,9 +69,13 @@ TOP_CONFIG := $(LUMI_ROOT)/flow/lumi_top/config.mk
 TOP_FLOW_FILES = $(TOP_CONFIG) $(LAYOUT_FILES) \
     $(TOP_QUAD_VIEWS)/lumi_quad.lef $(TOP_QUAD_VIEWS)/lumi_quad_slow.lib $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
 TOP_FINAL = $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v
-# The kit's fast Liberty, which the hold step after routing reads besides the flow's own.
-TOP_KIT_HOLD_INPUTS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+# The kit's fast Liberty and the LEFs that the hold step after routing reads, in the flow and in its bad cases.
+export TOP_KIT_HOLD_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+    $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib
+export TOP_KIT_HOLD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_CELL_LEF) \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+    $(TOP_SRAM_LEF) $(TOP_QUAD_VIEWS)/lumi_quad.lef
 
 .PHONY: floorplan-top
 floorplan-top: synth-top
@@ -114,7 +118,7 @@ grt-top: cts-top
 .PHONY: route-top
 route-top: grt-top
 	$(call layout_step,TOP,5_2_route,5_1_grt,$(addprefix $(LUMI_ROOT)/flow/lumi_top/,route_hooks.tcl route_eco.tcl \
-	    hold_kit.tcl hold_kit_check.tcl) $(TOP_KIT_HOLD_INPUTS))
+	    hold_kit.tcl hold_kit_check.tcl) $(LUMI_ROOT)/scripts/legalize_changed.tcl $(TOP_KIT_HOLD_LIBS))
 	$(call layout_step,TOP,5_3_fillcell,5_2_route,)
 	$(call layout_stage,TOP,5_route,$(TOP_STAMPS)/5_3_fillcell,do-5_route do-5_route.sdc)
 	$(call layout_stage,TOP,6_1_fill,$(TOP_STAMPS)/5_route,do-6_1_fill do-6_1_fill.sdc)
@@ -193,7 +197,7 @@ TOP_KIT_HOLD_CAP := $(shell sed -n 's/^export TOP_KIT_HOLD_CAP_FACTOR = //p' $(T
 
 # $(1) case, $(2) mode, $(3) LEFs, $(4) target
 TOP_KIT_HOLD_CHECK = HOLD_LEFS="$(3)" HOLD_DEF=$(TOP_RESULTS)/6_final.def \
-    HOLD_LIBS="$(TOP_KIT_HOLD_INPUTS) $(TOP_QUAD_VIEWS)/lumi_quad_fast.lib" HOLD_SDC=$(TOP_SDC) HOLD_MODE=$(2) \
+    HOLD_LIBS="$(TOP_KIT_HOLD_LIBS)" HOLD_SDC=$(TOP_SDC) HOLD_MODE=$(2) \
     HOLD_RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules HOLD_CAP_FACTOR=$(TOP_KIT_HOLD_CAP) \
     HOLD_TARGET=$(4) HOLD_OUTPUT=$(TOP_KIT_HOLD_CASES)/$(1).txt HOLD_SPEF=$(TOP_KIT_HOLD_CASES)/$(1).spef \
     openroad -exit -no_splash -threads $(THREADS) $(LUMI_ROOT)/flow/lumi_top/hold_kit_check.tcl \
@@ -209,12 +213,12 @@ endef
 .PHONY: test-hold-kit-check
 test-hold-kit-check:
 	mkdir -p $(TOP_KIT_HOLD_CASES)
-	$(call top_kit_hold_case,final_func,func,$(FLAT_ESTIMATE_LEFS),$(TOP_KIT_HOLD_TARGET),0)
-	$(call top_kit_hold_case,final_shift,shift,$(FLAT_ESTIMATE_LEFS),$(TOP_KIT_HOLD_TARGET),0)
-	$(call top_kit_hold_case,high_target,func,$(FLAT_ESTIMATE_LEFS),0.15,1)
+	$(call top_kit_hold_case,final_func,func,$(TOP_KIT_HOLD_LEFS),$(TOP_KIT_HOLD_TARGET),0)
+	$(call top_kit_hold_case,final_shift,shift,$(TOP_KIT_HOLD_LEFS),$(TOP_KIT_HOLD_TARGET),0)
+	$(call top_kit_hold_case,high_target,func,$(TOP_KIT_HOLD_LEFS),0.15,1)
 	test -s $(TOP_KIT_HOLD_CASES)/high_target.txt
 	grep -q '^hold kit check: mode func, [1-9][0-9]* endpoints under 0.150 ns' $(TOP_KIT_HOLD_CASES)/high_target.log
-	$(call top_kit_hold_case,missing_lef,func,$(filter-out $(TOP_SRAM_LEF),$(FLAT_ESTIMATE_LEFS)) \
+	$(call top_kit_hold_case,missing_lef,func,$(filter-out $(TOP_SRAM_LEF),$(TOP_KIT_HOLD_LEFS)) \
 	    $(TOP_KIT_HOLD_CASES)/missing.lef,$(TOP_KIT_HOLD_TARGET),2)
 	grep -q "^hold kit check: CAN'T RUN, missing file .*/missing.lef" $(TOP_KIT_HOLD_CASES)/missing_lef.log
 	@echo "test-hold-kit-check: the final top passed both modes; 1 at a 0.15 ns target, 2 with a LEF missing"
