@@ -143,8 +143,19 @@ Hand-off, commit df39ef1
 
 The partition's base is the first record's. Its LEF (``8658f3cf...``) and three Liberty views are unchanged.
 
+Code change after the release, commit 7f01dd8
+-----------------------------------------------
+
+The hold step now legalizes its cells with the project's ``legalize_changed`` (``scripts/legalize_changed.tcl``) in
+place of its own copy of that loop, no longer records the two nets of each new cell a second time, and takes its LEF
+and Liberty lists from the top's make file alone. This changes inputs of the top's layout stages, so ``make
+fill-top`` at 8 threads rebuilt the whole top on a working build: its final DEF (``e2dc1dc2...``) and netlist
+(``f8c91d54...``) equal this record's, the step's report is the same, and ``make test-hold-kit-check`` gives the
+same results. The filled GDS differs in its header dates, as between any two builds. Sign-off was not run again
+at this commit.
+
 CI
 --
 
 ``.ci/run`` from a clean clone with an empty ``HOME``: at 76e377f (the flow and steps of b4684cb), 10 of 10 in 14.9
-min; at 075cf97 (with the records above), 10 of 10 in 10.7 min.
+min; at 075cf97 (with the records above), 10 of 10 in 10.7 min. At 7f01dd8 (the hold step's rework), 10 of 10 in 9.9 min.
