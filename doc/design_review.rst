@@ -213,10 +213,10 @@ commit (9da278f).
      - ``make scan-sim-eco1`` and ``check-eco1-spares`` on the changed top name the ``FIFO_ERROR`` flop and the
        link fault copy as functional flops outside the chains.
    * - P1
-     - A marker error is found at the orbit start, where a period ends, so a link error there drops the first
-       crossing of the new period and the period accumulates nothing. The partition took its active buffer from
-       valid crossings alone, kept the finished buffer active, refused every histogram read of it for a whole period,
-       and the forced clear at the next swap erased it unread.
+     - A link error on the crossing after the orbit start that ends a period drops the first crossing of the new
+       period, and the period accumulates nothing. The partition took its active buffer from valid crossings alone,
+       kept the finished buffer active, refused every histogram read of it for a whole period, and the forced clear
+       at the next swap erased it unread.
      - serious
      - Revision 2: ``smp_buffer`` carries the top's active buffer in every cycle without a crossing, and the partition
        takes its active buffer from it in every cycle. Reads of the finished buffer are answered from 11 cycles after

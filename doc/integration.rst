@@ -86,9 +86,9 @@ left out of ``<level>.v`` with the other cells that carry no signal. The partiti
 and under its abstract's obstructions, so the top sees nothing of them. The spare flops are clock sinks of each
 level's ``clk_core`` tree and are in no scan chain.
 
-The top's ``REVISION`` register (offset ``0x38``) reads base revision 1 and metal revision 0 in this release. The
-metal revision is drawn from eight pairs of tie cells (``u_core.u_regs.u_metal_revision.g_bit[i]``), which are
-locked and marked dont_touch. A metal-only change of either level raises it.
+The top's ``REVISION`` register (offset ``0x38``) reads ``0x00000200`` in this release: base revision 2, metal
+revision 0. The metal revision is drawn from eight pairs of tie cells (``u_core.u_regs.u_metal_revision.g_bit[i]``),
+which are locked and marked dont_touch. A metal-only change of either level raises it.
 
 Corners
 ~~~~~~~

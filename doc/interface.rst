@@ -120,14 +120,15 @@ A write word is written when its 32nd bit has been received. An incomplete last 
 even when ``spi_cs_n`` rises right after the last ``spi_sck`` edge.
 
 In a read frame the first word is requested after the last address bit, and each following word is requested at the
-rising edge that samples the first bit of the word before it. The word after the last word of a read frame is
-therefore read on the bus too. It is not shifted out and sets no ``BUS_ERROR``, and no register has a side effect on
-read. A word whose bus response has not arrived by its first bit is shifted out as
-zeros, and sets ``BUS_ERROR``. A word whose bus response is an error is shifted out as zeros too, and sets
-``BUS_ERROR``. The response time is bounded so that a late word cannot happen at 10 MHz (specification, section
-Readout time). A frame whose address has a bit set in bits 23 to 18 makes no bus access and sets ``BUS_ERROR``, and a
-read frame then shifts out zeros. A burst that runs past the end of a window goes on word by word, and each word
-outside a window gets the error response of its address.
+rising edge that samples the first bit of the word before it. The word after the last word of a read frame, the
+read-ahead word, is therefore read on the bus too. It is not shifted out and sets no ``BUS_ERROR``. No register has a
+side effect on read, but a refused read-ahead word sets ``BLOCKED_READ`` like any refused read. A word whose bus
+response has not arrived by its first bit is shifted out as zeros, and sets ``BUS_ERROR``. A word whose bus response
+is an error is shifted out as zeros too, and sets ``BUS_ERROR``. The response time is bounded so that a late word
+cannot happen at 10 MHz (specification, section Readout time). A burst that runs past the end of a window goes on word
+by word, and each word outside a window gets the error response of its address. A word whose address is ``0x40000`` or
+higher, with a bit set in bits 23 to 18, makes no bus access and counts as an error: a read word shifts out zeros, and
+``BUS_ERROR`` is set. The address does not wrap. A write word that is answered with an error sets ``BUS_ERROR`` too.
 
 Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid 40 ns after the falling ``spi_sck`` edge that launches
 them. The host needs ``spi_miso`` 35 ns before the rising edge that samples it, so ``spi_miso`` is valid 15 ns after
@@ -298,7 +299,8 @@ Top registers
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``DP_RESET``, bit 1 ``LINK_RESET``, bit 2 ``RUN``
+     - bit 0 ``DP_RESET``, bit 1 ``LINK_RESET``, bit 2 ``RUN``. ``RUN`` is read only when the counter locks. Clearing
+       it leaves a locked counter running, and it keeps the counter from locking again.
    * - ``0x08``
      - ``STATUS``
      - RO
@@ -370,11 +372,13 @@ Top registers
        ``0x00000101``.
 
 A write with a strobe other than ``4'b1111`` is answered with ``SLVERR`` and has no effect, and so is a read of
-``RELEASE``. Writes to ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` take effect only while ``DP_RESET`` is set. At other times they are
-answered with ``SLVERR`` and change nothing. A value out of range is answered with ``SLVERR`` and changes nothing. A
-write to ``FLAGS`` clears the bits written as 1. A flag that is set by hardware in the same cycle as a clearing write
-stays set. A partition read that is refused sets the partition's ``QUAD_STATUS.BLOCKED_READ``, and its error
-response sets ``BUS_ERROR`` at the top. ``FLAGS.BLOCKED_READ`` is set only by the per-bunch window.
+``RELEASE``. Writes to ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` take effect only while ``DP_RESET`` is set. At other
+times they are answered with ``SLVERR`` and change nothing. A value out of range is answered with ``SLVERR`` and
+changes nothing. ``BUNCH_OFFSET`` and ``PERIOD_ORBITS`` judge the range on the whole 32-bit word written, so a word
+with a bit set above the field is refused. A write to ``FLAGS`` clears the bits written as 1. A flag that is set by
+hardware in the same cycle as a clearing write stays set. A partition read that is refused sets the partition's
+``QUAD_STATUS.BLOCKED_READ``, and its error response sets ``BUS_ERROR`` at the top. ``FLAGS.BLOCKED_READ`` is set only
+by the per-bunch window.
 
 ``FIFO_ERROR`` is set in every cycle in which the receive path's registered link fault is high, which is a FIFO
 overflow or underflow. The same fault sets ``LINK_ERROR`` in the same cycle, and ``LINK_ERROR`` carries the
@@ -434,9 +438,10 @@ Offsets within the window of partition ``q``. Channel ``k`` is channel ``4q + k`
    * - ``0x0004``
      - ``QUAD_STATUS``
      - RO, bit 4 W1C
-     - 0
-     - bit 0 ``INIT_BUSY`` (clear after reset), bit 1 ``CLEAR_BUSY``, bit 2 ``CLEAR_BUFFER``, bit 3 ``ACTIVE_BUFFER``,
-       bit 4 ``BLOCKED_READ`` (sticky, cleared by writing 1 to it; a write of 0 to bit 4 changes nothing)
+     - ``0x00000001``
+     - bit 0 ``INIT_BUSY`` (set from reset until the clear after reset ends), bit 1 ``CLEAR_BUSY``, bit 2
+       ``CLEAR_BUFFER``, bit 3 ``ACTIVE_BUFFER``, bit 4 ``BLOCKED_READ`` (sticky, cleared by writing 1 to it; a write
+       of 0 to bit 4 changes nothing)
    * - ``0x0008``
      - ``HIST_SHIFT``
      - RW
@@ -473,16 +478,19 @@ Offsets within the window of partition ``q``. Channel ``k`` is channel ``4q + k`
      - after clear 0
      - 32-bit count of bin ``n`` of channel ``k`` in buffer ``b``
 
-A value out of range (``HIST_SHIFT`` bits 3:0 above 8) is answered with ``SLVERR`` and changes nothing. Higher bits
-of a register are ignored. A ``PHASE_TABLE`` read waits for a cycle in which the channel's lane has no crossing in its
-table stage, within the same bound as a histogram read. ``INIT_BUSY`` also reads 1 while ``smp_dp_clear`` is high. The hit threshold,
-window, pedestal, gain and table registers can be written while crossings are processed. A crossing then uses either
-the old or the new value of each register, and which one is free.
+A value out of range (``HIST_SHIFT`` bits 3:0 above 8) is answered with ``SLVERR`` and changes nothing. Higher bits of
+a register are ignored. A ``PHASE_TABLE`` read waits for a cycle in which the channel's lane has no crossing in its
+table stage, within the same bound as a histogram read. ``INIT_BUSY`` also reads 1 while ``smp_dp_clear`` is high. The
+hit threshold, window, pedestal, gain, table and ``HIST_SHIFT`` registers can be written while crossings are
+processed. Each channel of a crossing then uses the old or the new value of each register, which one is free. The
+channels of one crossing can differ in ``HIST_SHIFT``, and with 2 or 3 lanes also in ``WINDOW``.
 
 A histogram read is answered from the SRAM only when its buffer is the inactive one, no increment of that buffer is
 still in flight, and the buffer is not being cleared. Otherwise it is answered at once with ``SLVERR`` and data zero,
 does not touch the SRAM, and sets ``BLOCKED_READ``. The same answer is given while ``smp_dp_clear`` is high and during
-the clear that follows a reset.
+the clear that follows a reset. A read that waits for a port-A slot is judged again in every cycle until it reaches
+the SRAM. It is refused at once if its buffer becomes active, starts to be cleared, or ``smp_dp_clear`` rises. A
+refused read in the cycle of a write that clears ``BLOCKED_READ`` leaves it set.
 
 The partition takes its active buffer from ``smp_buffer`` in every cycle, with or without a crossing, so it learns of
 a swap even when no crossing follows it. Count cycle 0 as the first cycle in which ``smp_buffer`` carries the new
@@ -510,7 +518,7 @@ Resets
    * - ``DP_RESET``
      - 2 ``clk_core`` cycles, given by any register write sequence
      - core data path: pacing, alignment, bunch and period counters, accumulators, partition lanes, histograms and
-       clear engines (``smp_dp_clear``)
+       clear engines (``smp_dp_clear``). The period numbers start again at 1.
      - registers, bus, SPI, FIFO and ADC capture. The FIFO read side keeps popping and discards what it pops.
    * - ``LINK_RESET``
      - 4 ``adc_clk`` cycles (100 ns), given by any register write sequence
@@ -536,7 +544,8 @@ response (``DECERR`` is never used for this, ``SLVERR`` is).
 
 After ``rst_n`` rises, or ``DP_RESET`` is cleared, every SRAM clears both its buffers (1,024 cycles) before crossings
 are accepted. ``INIT_DONE`` then rises. With ``RUN`` set the bunch counter locks at the next orbit marker, and the
-first period starts with that crossing. This clear raises no ``OVERRUN``.
+first period starts with that crossing. This clear raises no ``OVERRUN``. ``CLEAR_BUSY`` is set while this clear
+writes, and ``INACTIVE_CLEAN`` rises with ``INIT_DONE``.
 
 Link errors
 -----------
@@ -545,7 +554,9 @@ Link errors
 ``BUNCH_OFFSET``, a crossing numbered ``BUNCH_OFFSET`` without a marker, FIFO overflow, FIFO underflow and
 ``LINK_RESET``. Each of these also clears ``LOCKED`` at once, and no crossing is accumulated until the counter locks
 again at a marker. The period in progress then stays open, and accumulation resumes at the start of the next period.
-Its ``PERIOD_INFO`` shows the orbits that were accumulated and the link error.
+Its ``PERIOD_INFO`` shows the orbits that were accumulated and the link error. A crossing numbered ``BUNCH_OFFSET``
+that has a link error starts no orbit, and the relock starts the next one. A period whose orbits were all counted then
+ends at the relock, with the link error in its ``PERIOD_INFO``.
 
 Periods and buffers
 -------------------
@@ -617,7 +628,7 @@ Where requests meet
      - the flag stays set
    * - register
      - bus write and use by a crossing in one cycle
-     - the crossing uses the old or the new value, which one is free
+     - each channel uses the old or the new value, which one is free
    * - release
      - ``RELEASE`` write and forced clear in the same cycle
      - the forced clear wins, the release is stale and sets ``STALE_RELEASE``

@@ -53,8 +53,9 @@ after 3,563. It never reloads while locked. The lock is lost on every link error
 
 Alignment delays channel ``c`` by ``d[c]`` crossings (0 to 7, registers ``DELAY_LO`` and ``DELAY_HI``). The crossing
 that is sent to the partitions when crossing ``m`` is popped carries channel ``c``'s code of pop ``m - 1 - d[c]`` as
-``smp_code`` and of pop ``m - d[c]`` as ``smp_next``, and the bunch number of pop ``m - 1``. A crossing is sent
-(``smp_valid``) only while it is accumulated: the counter is locked and a period is running.
+``smp_code`` and of pop ``m - d[c]`` as ``smp_next``, and the bunch number of pop ``m - 1``. A link error found at
+pop ``m`` drops the crossing that this pop would send. A crossing is sent (``smp_valid``) only while it is
+accumulated: the counter is locked and a period is running.
 
 Linearization, pedestal and gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,11 +111,11 @@ crossing through both pipelines, so increments in flight at a swap land in the b
 release, clears and overrun are given in the interface, section Periods and buffers.
 
 Between crossings ``smp_buffer`` carries the top's active buffer, and a partition takes its active buffer from it in
-every cycle. A partition therefore learns of a swap within 2 cycles even when no crossing follows it, as after a
-link error at the orbit start that ends a period, and answers histogram reads of the finished buffer that it accepts
-11 or more cycles after ``smp_buffer`` changes (interface, section Partition registers). Release 1.1.1 took the active buffer from valid
-crossings alone: after such a link error the finished buffer stayed active, its reads were refused for the whole
-next period, and the forced clear at the next swap erased it unread.
+every cycle. A partition therefore learns of a swap within 2 cycles even when no crossing follows it, as after a link
+error on the crossing after the orbit start that ends a period, and answers histogram reads of the finished buffer
+that it accepts 11 or more cycles after ``smp_buffer`` changes (interface, section Partition registers). Release 1.1.1
+took the active buffer from valid crossings alone: after such a link error the finished buffer stayed active, its
+reads were refused for the whole next period, and the forced clear at the next swap erased it unread.
 
 Readout
 ~~~~~~~
