@@ -154,8 +154,34 @@ fill-top`` at 8 threads rebuilt the whole top on a working build: its final DEF 
 same results. The filled GDS differs in its header dates, as between any two builds. Sign-off was not run again
 at this commit.
 
+Rebuild on a new machine, commit b373bd5
+----------------------------------------
+
+``make signoff`` at 8 threads from a clean worktree of b373bd5 with an empty build folder, on a new machine of the
+same kind (15 cores, 47 GiB, ``signoff`` 1.6d): 3,702 s, every step passing. Only documents changed after it, at
+b019e78. The rebuild gave the record's bases bit for bit: partition DEF ``bedd8fe7...`` and odb ``d7c52a54...``, top
+DEF ``e2dc1dc2...``, odb ``2782cbd1...`` and netlist ``f8c91d54...``.
+
+.. code-block:: text
+
+    build-quad      76 s    build-top      411 s
+    signoff-quad   693 s    SIGNOFF PASS lumi_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                            setup_slack_ns=1.008 hold_slack_ns=0.058609 power_mw=22.36; record 28 of 28
+    signoff-top   1968 s    SIGNOFF PASS lumi_top: 31 passed; not applicable: frozen, rebuilt, faults
+                            setup_slack_ns=1.0807 hold_slack_ns=0.074362 power_mw=124.02; record 21 of 21
+                            mutants: the SPI synchronizer's stage1 survives, as before
+    flat-timing    105 s    setup 0.686 ns (func), 2.199 ns (shift); hold 0.041 ns (both); clock pin slew 57 / 63 ps
+    check-fill-timing-top   setup 0.6550 ns, hold 0.0394 ns with the fill grounded
+
+The 'tool:' row of ``signoff/pending`` was tried again on this run: the top's power check gives the eight per-bunch
+SRAMs 9.486 mW together (``build/signoff/lumi_top/power/instances.tsv``), as before, against 11.11 mW by the own
+count. The row stands. The partition's timing views are written one corner a session (``flow/lumi_quad/views.tcl``);
+on this build the fast view's clock-to-output of ``sum_valid`` starts at 0.790 ns against 1.916 ns in the slow view,
+so the top's hold is not judged with slow delays.
+
 CI
 --
 
 ``.ci/run`` from a clean clone with an empty ``HOME``: at 76e377f (the flow and steps of b4684cb), 10 of 10 in 14.9
 min; at 075cf97 (with the records above), 10 of 10 in 10.7 min. At 7f01dd8 (the hold step's rework), 10 of 10 in 9.9 min.
+At b019e78 (documents), on the new machine, 10 of 10 in 579 s.
