@@ -127,8 +127,9 @@ response has not arrived by its first bit is shifted out as zeros, and sets ``BU
 is an error is shifted out as zeros too, and sets ``BUS_ERROR``. The response time is bounded so that a late word
 cannot happen at 10 MHz (specification, section Readout time). A burst that runs past the end of a window goes on word
 by word, and each word outside a window gets the error response of its address. A word whose address is ``0x40000`` or
-higher, with a bit set in bits 23 to 18, makes no bus access and counts as an error: a read word shifts out zeros, and
-``BUS_ERROR`` is set. The address does not wrap. A write word that is answered with an error sets ``BUS_ERROR`` too.
+higher, with a bit set in bits 23 to 18, makes no bus access and counts as an error: a read word shifts out zeros and
+sets ``BUS_ERROR`` as it shifts out. The address does not wrap. A write word that is answered with an error sets
+``BUS_ERROR`` too.
 
 Timing at the pins: ``spi_mosi`` and ``spi_cs_n`` are valid 40 ns after the falling ``spi_sck`` edge that launches
 them. The host needs ``spi_miso`` 35 ns before the rising edge that samples it, so ``spi_miso`` is valid 15 ns after
