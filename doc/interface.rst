@@ -557,7 +557,7 @@ Link errors
 again at a marker. The period in progress then stays open, and accumulation resumes at the start of the next period.
 Its ``PERIOD_INFO`` shows the orbits that were accumulated and the link error. A crossing numbered ``BUNCH_OFFSET``
 that has a link error starts no orbit, and the relock starts the next one. A period whose orbits were all counted then
-ends at the relock, with the link error in its ``PERIOD_INFO``.
+ends at the relock.
 
 Periods and buffers
 -------------------
